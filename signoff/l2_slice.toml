@@ -1,0 +1,48 @@
+# Fagnano-L2 slice sign-off configuration
+include = "signoff/l2_slice.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/l2_slice/base/1_synth.v"
+odb = "build/flow/results/asap7/l2_slice/base/6_final.odb"
+gds = "build/flow/results/asap7/l2_slice/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+# Memories, with the project's own behavioural models
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/l2_tag_fault_pkg.sv", "models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+# Reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "bus_rst_n"]
+reason = "each reset pin is asynchronous and enters a two-flop synchronizer of its own clock, on both edges"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the eight chains stitched after synthesis"
