@@ -1,0 +1,1269 @@
+// Slice testbench
+
+module l2_slice_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import l2_ref_model_pkg::*;
+  import l2_tb_pkg::*;
+
+  localparam int OVERFLOW_ENTRIES = 32;
+  localparam int RESET_CYCLES = 8;
+  localparam int WATCHDOG_CYCLES = 60000;
+  localparam int DRAIN_CYCLES = 6000;
+
+  logic         core_clk = 0;
+  logic         bus_clk = 0;
+  logic         core_rst_n = 0;
+  logic         bus_rst_n = 0;
+  logic         req_valid;
+  logic [2:0]   req_op;
+  logic [39:0]  req_addr;
+  logic [7:0]   req_id;
+  logic [255:0] req_data;
+  logic         req_ready;
+  logic         rsp_valid;
+  logic [7:0]   rsp_id;
+  logic [2:0]   rsp_status;
+  logic [255:0] rsp_data;
+  logic         fill_valid;
+  logic [1:0]   fill_mshr;
+  logic         fill_beat;
+  logic [255:0] fill_data;
+  logic         fill_credit;
+  logic         evict_valid;
+  logic         evict_cmd;
+  logic [33:0]  evict_line;
+  logic [1:0]   evict_mshr;
+  logic         evict_beat;
+  logic [255:0] evict_data;
+  logic         evict_credit;
+  logic [527:0] pt_in;
+  logic [527:0] pt_out;
+  logic         scan_en = 0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  real     period_ns = 1.111;
+  realtime stream_first_time = 0;
+  realtime stream_last_time = 0;
+  string   test_name = "workload";
+  int      seed = 1;
+
+  l2_slice dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .bus_clk      (bus_clk),
+    .bus_rst_n    (bus_rst_n),
+    .req_valid    (req_valid),
+    .req_op       (req_op),
+    .req_addr     (req_addr),
+    .req_id       (req_id),
+    .req_data     (req_data),
+    .req_ready    (req_ready),
+    .rsp_valid    (rsp_valid),
+    .rsp_id       (rsp_id),
+    .rsp_status   (rsp_status),
+    .rsp_data     (rsp_data),
+    .fill_valid   (fill_valid),
+    .fill_mshr    (fill_mshr),
+    .fill_beat    (fill_beat),
+    .fill_data    (fill_data),
+    .fill_credit  (fill_credit),
+    .evict_valid  (evict_valid),
+    .evict_cmd    (evict_cmd),
+    .evict_line   (evict_line),
+    .evict_mshr   (evict_mshr),
+    .evict_beat   (evict_beat),
+    .evict_data   (evict_data),
+    .evict_credit (evict_credit),
+    .pt_in        (pt_in),
+    .pt_out       (pt_out),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  l2_fabric_driver driver (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .req_ready  (req_ready),
+    .req_valid  (req_valid),
+    .req_op     (req_op),
+    .req_addr   (req_addr),
+    .req_id     (req_id),
+    .req_data   (req_data)
+  );
+
+  l2_response_monitor monitor (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .req_ready   (req_ready),
+    .rsp_valid   (rsp_valid),
+    .rsp_id      (rsp_id),
+    .rsp_status  (rsp_status),
+    .rsp_data    (rsp_data),
+    .evict_valid (evict_valid),
+    .fill_credit (fill_credit)
+  );
+
+  l2_memory_controller memory (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .fill_valid   (fill_valid),
+    .fill_mshr    (fill_mshr),
+    .fill_beat    (fill_beat),
+    .fill_data    (fill_data),
+    .fill_credit  (fill_credit),
+    .evict_valid  (evict_valid),
+    .evict_cmd    (evict_cmd),
+    .evict_line   (evict_line),
+    .evict_mshr   (evict_mshr),
+    .evict_beat   (evict_beat),
+    .evict_data   (evict_data),
+    .evict_credit (evict_credit)
+  );
+
+  l2_passthrough_checker passthrough (
+    .bus_clk   (bus_clk),
+    .bus_rst_n (bus_rst_n),
+    .pt_in     (pt_in),
+    .pt_out    (pt_out)
+  );
+
+  // Clocks
+  // The core period is split into whole picoseconds so that the measured
+  // throughput uses exactly the period that was asked for.
+  initial begin
+    longint period_ps;
+    longint high_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = longint'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    forever begin
+      #(real'(high_ps) / 1000.0) core_clk = 1;
+      #(real'(period_ps - high_ps) / 1000.0) core_clk = 0;
+    end
+  end
+
+  initial begin
+    #0.237;
+    forever begin
+      #0.5 bus_clk = ~bus_clk;
+    end
+  end
+
+  // Edge counts and reset phase
+  always @(posedge core_clk) begin
+    core_index = core_rst_n != core_pin_sampled ? 1 : core_index + 1;
+    core_pin_sampled = core_rst_n;
+    core_edge++;
+
+    // Time the first and last beats of the throughput stream
+    if (model.stream_beats > 0 && core_edge == model.stream_first_edge) begin
+      stream_first_time = $realtime;
+    end
+    if (model.stream_beats > 0 && core_edge == model.stream_last_edge) begin
+      stream_last_time = $realtime;
+    end
+  end
+
+  always @(posedge bus_clk) begin
+    bus_index = bus_rst_n != bus_pin_sampled ? 1 : bus_index + 1;
+    bus_pin_sampled = bus_rst_n;
+    bus_edge++;
+  end
+
+  // Watchdog
+  initial begin
+    #1;
+    repeat (WATCHDOG_CYCLES) @(posedge core_clk);
+    model.error($sformatf("edge %0d: watchdog, run %s did not finish in %0d cycles (outstanding %0d, queued %0d)", core_edge,
+                          test_name, WATCHDOG_CYCLES, model.outstanding.size(), driver.queue.size()));
+    finish_run();
+  end
+
+  // Common steps
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic say(string text);
+    $display("edge %0d: %s", core_edge, text);
+  endtask
+
+  // Wait until every request is answered
+  task automatic drain(string what = "");
+    int waited;
+    waited = 0;
+    while (!driver.idle() || model.outstanding.size() != 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited == DRAIN_CYCLES) begin
+        model.error($sformatf("edge %0d: %0d requests still unanswered after %0d cycles %s", core_edge,
+                              model.outstanding.size(), DRAIN_CYCLES, what));
+        $display("  memory controller: %0d fill beats waiting, %0d fill credits, %0d evict credits granted",
+                 memory.pending_beats(), memory.credits_held, memory.evict_granted);
+        foreach (model.outstanding[i]) begin
+          $display("  outstanding ID %0d %s line %h beat %0d accepted at edge %0d", i, op_name(model.outstanding[i].op),
+                   model.outstanding[i].line, model.outstanding[i].beat, model.outstanding[i].accept_edge);
+        end
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic send(bit [2:0] op, line_t line, int beat = 0, beat_t data = '0);
+    driver.send(op, make_address(line, beat), data);
+  endtask
+
+  task automatic send_config(int limit, int enable, bit unlock_all);
+    driver.send(OP_CONFIG, {random32(), 8'd0}, config_packet(limit, enable, unlock_all));
+  endtask
+
+  // Send one request and wait for its answer
+  task automatic send_wait(bit [2:0] op, line_t line, int beat = 0, beat_t data = '0);
+    send(op, line, beat, data);
+    drain();
+  endtask
+
+  task automatic write_line(line_t line);
+    send(OP_WRITE, line, 0, random_beat());
+    send(OP_WRITE, line, 1, random_beat());
+  endtask
+
+  // Lock lines, then lock them again once the first locks are answered
+  // A LOCK of a locked line commits only when the line is not pending, so
+  // after its answer the model can count reads of the line as hits.
+  task automatic lock_and_settle(line_t lines[$]);
+    foreach (lines[i]) send(OP_LOCK, lines[i]);
+    drain("locking");
+    foreach (lines[i]) begin
+      if (model.is_locked(lines[i])) begin
+        send(OP_LOCK, lines[i]);
+      end
+    end
+    drain("settling");
+  endtask
+
+  // Read settled lines, which must all be hits
+  task automatic read_hits(line_t lines[$], int count);
+    for (int i = 0; i < count; i++) begin
+      send(OP_READ, lines[random_range(0, lines.size() - 1)], random_range(0, 1));
+    end
+  endtask
+
+  // Read back both beats of every line
+  task automatic read_back(line_t lines[$]);
+    drain("before read-back");
+    foreach (lines[i]) begin
+      send(OP_READ, lines[i], 0);
+      send(OP_READ, lines[i], 1);
+    end
+    drain("in read-back");
+  endtask
+
+  task automatic wait_ready();
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+    end while (!(req_ready && core_rst_n && core_index > 2) && waited < 400);
+    if (waited >= 400) begin
+      model.error($sformatf("edge %0d: req_ready did not rise after reset", core_edge));
+      finish_run();
+    end
+  endtask
+
+  // Pulse a reset pin just after a clock edge, for a count of its cycles
+  // Requests queued during the reset wait for the first cycle after it
+  task automatic pulse_core_reset(int cycles);
+    @(posedge core_clk);
+    #0.1 core_rst_n = 0;
+    say($sformatf("core_rst_n low for %0d cycles", cycles));
+    repeat (cycles) @(posedge core_clk);
+    driver.push(OP_READ, make_address(make_line(7, 7), 0), '0);
+    driver.push(OP_WRITE, make_address(make_line(7, 7), 1), random_beat());
+    #0.1 core_rst_n = 1;
+  endtask
+
+  task automatic pulse_bus_reset(int cycles);
+    @(posedge bus_clk);
+    #0.1 bus_rst_n = 0;
+    $display("bus edge %0d: bus_rst_n low for %0d cycles", bus_edge, cycles);
+    repeat (cycles) @(posedge bus_clk);
+    #0.1 bus_rst_n = 1;
+  endtask
+
+  // Random requests over a list of lines
+  task automatic random_requests(line_t lines[$], int count, int read_weight, int write_weight, int lock_weight,
+                                 int unlock_weight, int config_weight, int bad_weight);
+    int total;
+    int pick;
+    line_t line;
+    total = read_weight + write_weight + lock_weight + unlock_weight + config_weight + bad_weight;
+    for (int i = 0; i < count; i++) begin
+      pick = random_range(0, total - 1);
+      line = lines[random_range(0, lines.size() - 1)];
+      if (pick < read_weight) begin
+        send(OP_READ, line, random_range(0, 1));
+      end else if (pick < read_weight + write_weight) begin
+        send(OP_WRITE, line, random_range(0, 1), random_beat());
+      end else if (pick < read_weight + write_weight + lock_weight) begin
+        send(OP_LOCK, line);
+      end else if (pick < read_weight + write_weight + lock_weight + unlock_weight) begin
+        send(OP_UNLOCK, line);
+      end else if (pick < total - bad_weight) begin
+        send_config(random_range(0, 7), random_range(-1, 1), random_percent(10));
+      end else begin
+        driver.send(3'(random_range(5, 7)), make_address(line, 0), random_beat());
+      end
+    end
+  endtask
+
+  function automatic void add_lines(ref line_t lines[$], input int first_tag, int tags, int first_set, int sets);
+    for (int s = first_set; s < first_set + sets; s++) begin
+      for (int t = first_tag; t < first_tag + tags; t++) begin
+        lines.push_back(make_line(t, s));
+      end
+    end
+  endfunction
+
+  function automatic void reset_knobs();
+    fill_delay_min = 4;
+    fill_delay_max = 20;
+    fill_budget = -1;
+    evict_credit_limit = 15;
+    evict_credit_budget = -1;
+    evict_credit_percent = 100;
+    driver.gap_percent = 0;
+    driver.queue_limit = 4;
+  endfunction
+
+  // Print the figures and the verdict
+  task automatic finish_run();
+    $display("summary: %0d accepted, %0d answered, %0d hits, %0d fill requests, %0d write-back beats, %0d pass-through beats",
+             model.accepted, model.responses, model.hits, model.fill_requests, model.write_backs, pass_beats);
+    $display("statuses: DONE %0d, LOCKED_SET %0d, LOCKED_OVF %0d, LOCK_REFUSED %0d, TAG_ERROR %0d, BAD_OP %0d",
+             model.status_count[STATUS_DONE], model.status_count[STATUS_LOCKED_SET], model.status_count[STATUS_LOCKED_OVF],
+             model.status_count[STATUS_LOCK_REFUSED], model.status_count[STATUS_TAG_ERROR], model.status_count[STATUS_BAD_OP]);
+    if (model.hits == 0) begin
+      model.error("no read counted as a hit, so the hit latency is unmeasured");
+    end
+    $display("FIGURE hit_latency_cycles %0d", model.max_hit_latency);
+    $display("FIGURE locked_evictions %0d", model.locked_evictions);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", model.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Runs
+
+  line_t probes[$];
+  bit    background_done = 0;
+
+  // Settled locked lines in sets 120 to 123, read as hits during other work
+  task automatic settle_probes();
+    if (probes.size() == 0) begin
+      add_lines(probes, 500, 2, 120, 4);
+    end
+    lock_and_settle(probes);
+  endtask
+
+  function automatic bit probes_settled();
+    foreach (probes[i]) begin
+      if (!model.is_settled(probes[i])) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic check_first_access(int count_before);
+    if (driver.first_cycle_accepts != count_before + 1) begin
+      model.error($sformatf("%0d requests accepted in the first cycle after core reset, not one",
+                            driver.first_cycle_accepts - count_before));
+    end
+  endtask
+
+  task automatic check_settled(line_t lines[$]);
+    foreach (lines[i]) begin
+      if (!model.is_settled(lines[i])) begin
+        model.error($sformatf("line %h is not locked after its lock", lines[i]));
+      end
+    end
+  endtask
+
+  // Sustained hit stream
+  task automatic run_workload();
+    line_t lines[$];
+    line_t line;
+    longint cycles;
+    real elapsed_ns;
+    real throughput;
+    int hits_before;
+    int reads;
+    int stream;
+    stream = 2400;
+
+    say("lock 64 lines in ways and 8 in the overflow buffer");
+    send_config(1, 1, 0);
+    add_lines(lines, 1, 1, 0, 64);
+    add_lines(lines, 2, 1, 0, 8);
+    lock_and_settle(lines);
+    check_settled(lines);
+
+    say($sformatf("stream %0d requests, one a cycle, a quarter of them writes", stream));
+    driver.queue_limit = 32;
+    hits_before = model.hits;
+    model.measuring = 1;
+    reads = 0;
+    for (int i = 0; i < stream; i++) begin
+      line = lines[random_range(0, lines.size() - 1)];
+      if (random_percent(25)) begin
+        send(OP_WRITE, line, random_range(0, 1), random_beat());
+      end else begin
+        send(OP_READ, line, random_range(0, 1));
+        reads++;
+      end
+      if (i % 600 == 599) begin
+        say($sformatf("%0d requests queued", i + 1));
+      end
+    end
+    while (!driver.idle()) @(posedge core_clk);
+    model.measuring = 0;
+    drain("after the stream");
+    core_cycles(2);
+
+    // Throughput over the stream
+    elapsed_ns = (stream_last_time - stream_first_time) + period_ns;
+    throughput = real'(model.stream_beats) * 32.0 / elapsed_ns;
+    cycles = model.stream_last_edge - model.stream_first_edge + 1;
+    say($sformatf("%0d beats in %0d cycles (edges %0d to %0d), %.3f ns", model.stream_beats, cycles, model.stream_first_edge,
+                  model.stream_last_edge, elapsed_ns));
+    if (model.stream_beats != stream || cycles != stream) begin
+      model.error($sformatf("the stream of %0d requests moved %0d beats in %0d cycles", stream, model.stream_beats, cycles));
+    end
+    if (model.hits - hits_before != reads) begin
+      model.error($sformatf("only %0d of the %0d stream reads counted as hits", model.hits - hits_before, reads));
+    end
+    $display("FIGURE throughput_gbps %.3f", throughput);
+    read_back(lines);
+  endtask
+
+  // Misses, evictions, joins and replays
+  task automatic run_misses();
+    line_t busy[$];
+    line_t whole[$];
+    line_t victims[$];
+    line_t extra[$];
+    line_t line;
+    settle_probes();
+
+    say("capacity misses and dirty evictions in two sets");
+    add_lines(busy, 1, 12, 10, 2);
+    for (int round = 0; round < 4; round++) begin
+      random_requests(busy, 120, 50, 50, 0, 0, 0, 0);
+      read_hits(probes, 20);
+    end
+    read_back(busy);
+
+    say("whole-line reads over misses, with hits between");
+    add_lines(whole, 20, 8, 30, 1);
+    foreach (whole[i]) begin
+      send(OP_READ, whole[i], 0);
+      send(OP_READ, whole[i], 1);
+      read_hits(probes, 1);
+      send(OP_READ, whole[i], i % 2);
+      read_hits(probes, 2);
+    end
+    read_back(whole);
+
+    say("victim lines read and written right after the miss that evicts them");
+    add_lines(victims, 1, 8, 40, 1);
+    foreach (victims[i]) write_line(victims[i]);
+    drain("writing victims");
+    for (int t = 9; t < 15; t++) begin
+      line = make_line(t, 40);
+      send(OP_READ, line, 1);
+      foreach (victims[i]) begin
+        send(OP_READ, victims[i], 0);
+        send(OP_WRITE, victims[i], 1, random_beat());
+        send(OP_READ, victims[i], 1);
+      end
+      victims.push_back(line);
+      drain("victim round");
+    end
+    read_back(victims);
+
+    say("more misses than MSHRs, fills arriving behind replays");
+    fill_delay_min = 2;
+    fill_delay_max = 6;
+    add_lines(extra, 30, 5, 50, 2);
+    add_lines(extra, 40, 9, 52, 1);
+    foreach (extra[i]) begin
+      send(OP_READ, extra[i], i % 2);
+      if (i % 3 == 0) begin
+        send(OP_WRITE, extra[i], 1 - i % 2, random_beat());
+      end
+      read_hits(probes, 1);
+    end
+    read_back(extra);
+    reset_knobs();
+    read_hits(probes, 50);
+  endtask
+
+  // Lock limits, the overflow buffer and moves
+  task automatic run_locks();
+    line_t touched[$];
+    line_t overflow[$];
+    line_t line;
+    settle_probes();
+
+    say("limit 1, overflow enabled: lock, relock, unlock and lock again");
+    send_config(1, 1, 0);
+    send(OP_LOCK, make_line(1, 60));
+    send(OP_LOCK, make_line(2, 60));
+    send(OP_LOCK, make_line(1, 60));
+    send(OP_UNLOCK, make_line(2, 60));
+    send(OP_LOCK, make_line(2, 60));
+    send(OP_UNLOCK, make_line(1, 60));
+    send(OP_LOCK, make_line(3, 60));
+    send(OP_UNLOCK, make_line(1, 60));
+    send(OP_LOCK, make_line(1, 60));
+    add_lines(touched, 1, 3, 60, 1);
+    drain("limit 1");
+
+    say("fill the overflow buffer until locks are refused");
+    for (int s = 70; s < 106; s++) begin
+      send(OP_LOCK, make_line(1, s));
+      send(OP_LOCK, make_line(2, s));
+      touched.push_back(make_line(1, s));
+      touched.push_back(make_line(2, s));
+    end
+    drain("filling the overflow buffer");
+    if (model.locked_entries() != OVERFLOW_ENTRIES) begin
+      model.error($sformatf("bench: %0d overflow entries locked, not all", model.locked_entries()));
+    end
+
+    say("unlock two overflow lines, one dirty, and reuse their entries");
+    send(OP_WRITE, make_line(2, 70), 0, random_beat());
+    send(OP_UNLOCK, make_line(2, 70));
+    send(OP_UNLOCK, make_line(2, 71));
+    send(OP_LOCK, make_line(2, 104));
+    send(OP_LOCK, make_line(2, 105));
+    send(OP_READ, make_line(2, 70), 0);
+    send(OP_READ, make_line(2, 71), 1);
+    send(OP_LOCK, make_line(2, 70));
+    drain("reusing entries");
+
+    say("overflow disabled: refused locks, entries still hit and relock");
+    send_config(0, 0, 0);
+    send(OP_LOCK, make_line(3, 80));
+    for (int s = 72; s < 80; s++) overflow.push_back(make_line(2, s));
+    lock_and_settle(overflow);
+    read_hits(overflow, 40);
+    send(OP_UNLOCK, make_line(2, 72));
+    send(OP_LOCK, make_line(2, 72));
+    read_hits(probes, 10);
+    drain("overflow disabled");
+
+    say("limit 7: seven ways locked, the eighth way serves misses");
+    send_config(7, 1, 0);
+    for (int s = 80; s < 90; s++) send(OP_UNLOCK, make_line(2, s));
+    for (int t = 1; t <= 7; t++) send(OP_LOCK, make_line(t, 61));
+    send(OP_LOCK, make_line(8, 61));
+    send(OP_UNLOCK, make_line(8, 61));
+    send(OP_LOCK, make_line(8, 61));
+    send(OP_LOCK, make_line(9, 61));
+    add_lines(touched, 1, 9, 61, 1);
+    drain("limit 7");
+    for (int t = 20; t < 26; t++) begin
+      send(OP_READ, make_line(t, 61), t % 2);
+      send(OP_WRITE, make_line(t, 61), 1 - t % 2, random_beat());
+      touched.push_back(make_line(t, 61));
+    end
+    read_hits(probes, 20);
+    drain("misses through one way");
+
+    say("repeated lock and unlock of one line, then the count");
+    for (int i = 0; i < 12; i++) begin
+      send(OP_LOCK, make_line(1, 62));
+      send(OP_UNLOCK, make_line(1, 62));
+    end
+    for (int t = 2; t <= 9; t++) send(OP_LOCK, make_line(t, 62));
+    add_lines(touched, 1, 9, 62, 1);
+    drain("lock and unlock");
+
+    say("limit lowered below the count of a set");
+    send_config(2, -1, 0);
+    send(OP_LOCK, make_line(10, 61));
+    for (int t = 1; t <= 5; t++) send(OP_UNLOCK, make_line(t, 61));
+    send(OP_LOCK, make_line(11, 61));
+    send(OP_UNLOCK, make_line(6, 61));
+    send(OP_LOCK, make_line(12, 61));
+    add_lines(touched, 10, 3, 61, 1);
+    drain("lowered limit");
+
+    say("writes and misses to a set while a line moves to the overflow buffer");
+    send_config(1, 1, 0);
+    for (int s = 90; s < 100; s++) send(OP_UNLOCK, make_line(2, s));
+    lock_and_settle('{make_line(1, 63)});
+    send_wait(OP_WRITE, make_line(2, 63), 0, random_beat());
+    send(OP_LOCK, make_line(2, 63));
+    send(OP_WRITE, make_line(2, 63), 1, random_beat());
+    send(OP_READ, make_line(2, 63), 0);
+    send(OP_READ, make_line(2, 63), 1);
+    send(OP_READ, make_line(3, 63), 0);
+    send(OP_WRITE, make_line(4, 63), 0, random_beat());
+    send(OP_READ, make_line(5, 63), 1);
+    send(OP_READ, make_line(2, 63), 0);
+    add_lines(touched, 1, 5, 63, 1);
+    drain("move");
+
+    say("fills and moves in one set");
+    send(OP_READ, make_line(1, 64), 0);
+    send(OP_READ, make_line(2, 64), 0);
+    lock_and_settle('{make_line(9, 64)});
+    send(OP_LOCK, make_line(1, 64));
+    send(OP_READ, make_line(3, 64), 0);
+    send(OP_LOCK, make_line(2, 64));
+    send(OP_READ, make_line(4, 64), 1);
+    send(OP_WRITE, make_line(5, 64), 0, random_beat());
+    send(OP_LOCK, make_line(6, 64));
+    send(OP_READ, make_line(1, 64), 1);
+    add_lines(touched, 1, 9, 64, 1);
+    drain("fills and moves");
+    read_hits(probes, 30);
+    read_back(touched);
+  endtask
+
+  // Unlock-all under traffic
+  task automatic run_unlock_all();
+    line_t locked[$];
+    line_t misses[$];
+    line_t fresh[$];
+    settle_probes();
+
+    say("lock six lines in each of four sets and two more in the overflow buffer");
+    send_config(6, 1, 0);
+    add_lines(locked, 1, 8, 80, 4);
+    lock_and_settle(locked);
+    foreach (locked[i]) begin
+      if (i % 8 < 3) begin
+        write_line(locked[i]);
+      end
+    end
+    drain("dirtying locked lines");
+
+    say("unlock-all behind continuous misses, with a lock right behind it");
+    add_lines(misses, 1, 12, 90, 2);
+    random_requests(misses, 80, 50, 50, 0, 0, 0, 0);
+    send_config(0, -1, 1);
+    send(OP_LOCK, make_line(20, 80));
+    random_requests(misses, 160, 50, 50, 0, 0, 0, 0);
+    drain("unlock-all");
+
+    say("locks start again from a count of zero");
+    for (int t = 30; t < 37; t++) send(OP_LOCK, make_line(t, 81));
+    drain("new locks");
+
+    say("evict the formerly locked lines and read them back");
+    for (int t = 40; t < 50; t++) begin
+      for (int s = 80; s < 84; s++) begin
+        send(OP_READ, make_line(t, s), t % 2);
+        fresh.push_back(make_line(t, s));
+      end
+    end
+    read_back(locked);
+    send(OP_LOCK, make_line(20, 80));
+    drain("relock");
+
+    say("unlock-all while misses wait for slow fills");
+    fill_delay_min = 40;
+    fill_delay_max = 60;
+    settle_probes();
+    for (int t = 60; t < 66; t++) send(OP_WRITE, make_line(t, 82), 0, random_beat());
+    send_config(0, -1, 1);
+    send(OP_LOCK, make_line(21, 80));
+    read_hits(probes, 4);
+    for (int t = 66; t < 70; t++) send(OP_READ, make_line(t, 82), 1);
+    drain("second unlock-all");
+    reset_knobs();
+    settle_probes();
+    read_hits(probes, 40);
+    read_back(fresh);
+  endtask
+
+  // Find the fault number of the tag macro that holds ways 0 and 1
+  // A double error in the row of that macro loses the line in way 0, which
+  // then shows as a new fill request for it.
+  task automatic find_tag_macro(output int number);
+    line_t line;
+    longint requests_before;
+    int waited;
+    number = -1;
+    line = make_line(1, 110);
+    send(OP_READ, line, 0);
+    send_wait(OP_READ, line, 1);
+    for (int candidate = 0; candidate < 16 && number < 0; candidate++) begin
+      l2_tag_fault_pkg::injected = 0;
+      l2_tag_fault_pkg::row = 7'd110;
+      l2_tag_fault_pkg::flip = 64'h3;
+      l2_tag_fault_pkg::macro_number = candidate;
+      l2_tag_fault_pkg::at_once = 1;
+      l2_tag_fault_pkg::arm = 1;
+      waited = 0;
+      while (l2_tag_fault_pkg::injected == 0 && waited < 4) begin
+        send_wait(OP_READ, probes[0], 0);
+        waited++;
+      end
+      l2_tag_fault_pkg::arm = 0;
+      l2_tag_fault_pkg::at_once = 0;
+      if (l2_tag_fault_pkg::injected == 0) begin
+        continue;
+      end
+      model.add_fault(110, '{}, 1, 1);
+      requests_before = memory.fill_requests_seen;
+      waited = 0;
+      do begin
+        send_wait(OP_READ, line, 0);
+        waited++;
+      end while (model.last_status == STATUS_TAG_ERROR && waited < 20);
+      if (memory.fill_requests_seen != requests_before) begin
+        number = candidate;
+      end
+      say($sformatf("tag macro %0d corrupted in set 110, line in way 0 %s", candidate,
+                    memory.fill_requests_seen != requests_before ? "lost" : "kept"));
+    end
+    if (number < 0) begin
+      model.error("no tag macro number lost the line in way 0 of its set");
+    end
+  endtask
+
+  task automatic inject_tag_fault(int number, int set, bit [63:0] flip);
+    int waited;
+    l2_tag_fault_pkg::injected = 0;
+    l2_tag_fault_pkg::row = 7'(set);
+    l2_tag_fault_pkg::flip = flip;
+    l2_tag_fault_pkg::macro_number = number;
+    l2_tag_fault_pkg::at_once = 1;
+    l2_tag_fault_pkg::arm = 1;
+    waited = 0;
+    while (l2_tag_fault_pkg::injected == 0 && waited < 50) begin
+      send(OP_READ, probes[waited % probes.size()], 0);
+      core_cycles(10);
+      waited++;
+    end
+    l2_tag_fault_pkg::at_once = 0;
+    if (l2_tag_fault_pkg::injected == 0) begin
+      l2_tag_fault_pkg::arm = 0;
+      model.error($sformatf("tag fault in macro %0d row %0d was not injected", number, set));
+    end
+  endtask
+
+  // Repeat a request to a set with a bad row until it is served
+  task automatic until_served(bit [2:0] op, line_t line, int beat);
+    int tries;
+    tries = 0;
+    do begin
+      send(op, line, beat, random_beat());
+      read_hits(probes, 3);
+      drain("tag error");
+      tries++;
+    end while (model.last_status == STATUS_TAG_ERROR && tries < 20);
+  endtask
+
+  // Injected tag errors
+  task automatic run_tag_errors();
+    line_t pair[$];
+    line_t lines[$];
+    int number;
+    int bit_number;
+    settle_probes();
+    find_tag_macro(number);
+    if (number < 0) begin
+      return;
+    end
+
+    say("single-bit errors: hits keep their latency and data");
+    add_lines(lines, 1, 4, 100, 1);
+    lock_and_settle(lines);
+    for (int i = 0; i < 6; i++) begin
+      bit_number = random_range(0, 62);
+      inject_tag_fault(i % 2 == 0 ? number : -1, 100, 64'd1 << bit_number);
+      read_hits(lines, 12);
+      read_hits(probes, 4);
+      drain("single-bit error");
+    end
+
+    say("double error in a row of two locked lines, one of them dirty");
+    send_config(6, 1, 0);
+    pair.delete();
+    pair.push_back(make_line(1, 101));
+    pair.push_back(make_line(2, 101));
+    send_wait(OP_LOCK, pair[0]);
+    send_wait(OP_LOCK, pair[1]);
+    for (int t = 3; t <= 6; t++) send_wait(OP_LOCK, make_line(t, 101));
+    send_wait(OP_LOCK, make_line(7, 101));
+    lock_and_settle('{make_line(1, 101), make_line(2, 101), make_line(3, 101), make_line(7, 101)});
+    write_line(pair[0]);
+    drain("dirty locked line");
+    inject_tag_fault(number, 101, 64'h0000_0100_0000_0001);
+    model.add_fault(101, pair, 1, 1);
+    send(OP_WRITE, make_line(3, 101), 0, random_beat());
+    read_hits('{make_line(7, 101)}, 4);
+    read_hits(probes, 8);
+    send(OP_LOCK, make_line(11, 101));
+    send(OP_UNLOCK, make_line(5, 101));
+    driver.send(3'd6, make_address(make_line(6, 101), 0), random_beat());
+    send_config(0, -1, 0);
+    drain("first access after the double error");
+    until_served(OP_READ, make_line(4, 101), 0);
+    say($sformatf("set 101 served again, count %0d", model.lock_count[101]));
+    send(OP_READ, pair[0], 0);
+    send(OP_READ, pair[1], 1);
+    for (int t = 8; t <= 10; t++) send(OP_LOCK, make_line(t, 101));
+    drain("after the scrub");
+
+    say("double error written by a fill into a row with a locked line");
+    pair.delete();
+    pair.push_back(make_line(1, 103));
+    pair.push_back(make_line(2, 103));
+    send_wait(OP_LOCK, pair[0]);
+    lock_and_settle('{pair[0]});
+    l2_tag_fault_pkg::injected = 0;
+    l2_tag_fault_pkg::row = 7'd103;
+    l2_tag_fault_pkg::flip = 64'h0000_0400_0000_0020;
+    l2_tag_fault_pkg::macro_number = -1;
+    l2_tag_fault_pkg::at_once = 0;
+    l2_tag_fault_pkg::arm = 1;
+    send_wait(OP_LOCK, pair[1]);
+    while (l2_tag_fault_pkg::injected == 0) @(posedge core_clk);
+    model.add_fault(103, pair, 1, 0);
+    until_served(OP_READ, make_line(3, 103), 1);
+    for (int t = 4; t <= 9; t++) send(OP_LOCK, make_line(t, 103));
+    drain("after the fill fault");
+
+    say("fill into a row that has a double error");
+    pair.delete();
+    pair.push_back(make_line(1, 102));
+    send_wait(OP_LOCK, pair[0]);
+    lock_and_settle(pair);
+    write_line(pair[0]);
+    drain("dirty locked line");
+    fill_budget = 0;
+    send(OP_READ, make_line(2, 102), 0);
+    while (memory.pending_beats() == 0) @(posedge core_clk);
+    core_cycles(4);
+    inject_tag_fault(number, 102, 64'h0001_0000_0000_8000);
+    model.add_fault(102, pair, 0, 0);
+    fill_budget = -1;
+    drain("fill into the bad row");
+    for (int t = 3; t <= 9; t++) send(OP_LOCK, make_line(t, 102));
+    send(OP_READ, pair[0], 0);
+    send(OP_READ, make_line(2, 102), 1);
+    read_hits(probes, 20);
+    drain("after the repaired row");
+    read_back(lines);
+  endtask
+
+  // Send hits behind waiting misses and wait for all of their answers
+  task automatic hits_while_starved(string what);
+    int hits_before;
+    int accepted_before;
+    int waited;
+    hits_before = model.hits;
+    accepted_before = model.accepted;
+    background_done = 0;
+    fork
+      begin
+        read_hits(probes, 100);
+        background_done = 1;
+      end
+    join_none
+    waited = 0;
+    while (model.hits - hits_before < 100 && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    say($sformatf("%0d of 100 hits answered in %0d cycles while %s", model.hits - hits_before, waited, what));
+    if (model.hits - hits_before < 100) begin
+      model.error($sformatf("only %0d of 100 hits answered in %0d cycles while %s, %0d requests accepted",
+                            model.hits - hits_before, waited, what, model.accepted - accepted_before));
+    end
+  endtask
+
+  // Credit starvation on both links
+  task automatic run_credits();
+    line_t lines[$];
+    settle_probes();
+
+    say("one evict credit at a time, fills in bursts that use up the fill credits");
+    add_lines(lines, 1, 12, 20, 4);
+    evict_credit_limit = 1;
+    evict_credit_percent = 30;
+    fill_delay_min = 0;
+    fill_delay_max = 1;
+    for (int round = 0; round < 6; round++) begin
+      random_requests(lines, 50, 40, 60, 0, 0, 0, 0);
+      read_hits(probes, 10);
+    end
+    drain("slow credits");
+    say($sformatf("%0d edges with a fill beat waiting for a credit", memory.fill_starved_edges));
+
+    say("evict credits withheld: misses wait, hits go on");
+    reset_knobs();
+    evict_credit_budget = 0;
+    for (int i = 0; i < 6; i++) send(OP_WRITE, make_line(20 + i, 24), 0, random_beat());
+    hits_while_starved("evict credits were withheld");
+    evict_credit_budget = -1;
+    while (!background_done) @(posedge core_clk);
+    drain("evict starvation");
+
+    say("fill beats withheld: misses wait, hits go on");
+    fill_budget = 0;
+    for (int i = 0; i < 6; i++) send(OP_READ, make_line(30 + i, 25), 1);
+    hits_while_starved("fill beats were withheld");
+    fill_budget = -1;
+    while (!background_done) @(posedge core_clk);
+    drain("fill starvation");
+    add_lines(lines, 20, 6, 24, 1);
+    add_lines(lines, 30, 6, 25, 1);
+    read_back(lines);
+  endtask
+
+  // Same-line order, replays and back-to-back tag writes
+  task automatic run_ordering();
+    line_t lines[$];
+    line_t line;
+    settle_probes();
+
+    say("same-line sequences on missing and present lines");
+    for (int i = 0; i < 6; i++) begin
+      line = make_line(1 + i, 15);
+      lines.push_back(line);
+      send(OP_WRITE, line, 0, random_beat());
+      send(OP_READ, line, 0);
+      send(OP_WRITE, line, 1, random_beat());
+      send(OP_READ, line, 1);
+      send(OP_READ, line, 0);
+      send(OP_WRITE, line, 0, random_beat());
+      send(OP_READ, line, 0);
+      send(OP_LOCK, line);
+      send(OP_READ, line, 1);
+      send(OP_WRITE, line, 1, random_beat());
+      send(OP_UNLOCK, line);
+      send(OP_READ, line, 1);
+    end
+    drain("same-line sequences");
+
+    say("younger requests behind a replayed miss");
+    fill_delay_min = 60;
+    fill_delay_max = 80;
+    for (int i = 0; i < 4; i++) send(OP_READ, make_line(40 + i, 16), 0);
+    for (int i = 0; i < 3; i++) begin
+      line = make_line(50 + i, 17);
+      lines.push_back(line);
+      send(OP_READ, line, 0);
+      send(OP_WRITE, line, 0, random_beat());
+      send(OP_READ, line, 0);
+      send(OP_WRITE, line, 1, random_beat());
+      send(OP_LOCK, line);
+      read_hits(probes, 2);
+    end
+    add_lines(lines, 40, 4, 16, 1);
+    drain("replays");
+    reset_knobs();
+
+    say("two fills into one set at once");
+    fill_delay_min = 12;
+    fill_delay_max = 12;
+    for (int s = 0; s < 8; s++) begin
+      for (int t = 0; t < 3; t++) begin
+        line = make_line(60 + t, 70 + s);
+        lines.push_back(line);
+        send(OP_READ, line, t % 2);
+      end
+      read_hits(probes, 2);
+    end
+    drain("paired fills");
+    reset_knobs();
+
+    say("back-to-back overflow writes");
+    send_config(1, 1, 0);
+    for (int s = 0; s < 6; s++) begin
+      send(OP_LOCK, make_line(1, 85 + s));
+      send(OP_LOCK, make_line(2, 85 + s));
+      send(OP_LOCK, make_line(3, 85 + s));
+      add_lines(lines, 1, 3, 85 + s, 1);
+    end
+    drain("overflow locks");
+    for (int s = 0; s < 6; s++) begin
+      send(OP_WRITE, make_line(2, 85 + s), 0, random_beat());
+      send(OP_UNLOCK, make_line(2, 85 + s));
+      send(OP_LOCK, make_line(4, 85 + s));
+      send(OP_READ, make_line(2, 85 + s), 0);
+      send(OP_LOCK, make_line(2, 85 + s));
+      send(OP_READ, make_line(4, 85 + s), 1);
+      lines.push_back(make_line(4, 85 + s));
+    end
+    drain("overflow reuse");
+    read_hits(probes, 30);
+    read_back(lines);
+  endtask
+
+  // Core reset alone in mid-traffic
+  task automatic run_core_reset();
+    line_t lines[$];
+    longint pass_before;
+    int first_before;
+    settle_probes();
+    add_lines(lines, 1, 10, 30, 3);
+
+    for (int episode = 0; episode < 2; episode++) begin
+      say("traffic with a core reset in the middle");
+      pass_before = pass_beats;
+      first_before = driver.first_cycle_accepts;
+      fork
+        begin
+          random_requests(lines, 150, 40, 40, 8, 8, 2, 2);
+          read_hits(probes, 20);
+          random_requests(lines, 150, 40, 40, 8, 8, 2, 2);
+        end
+        begin
+          core_cycles(200 + 60 * episode);
+          pulse_core_reset(RESET_CYCLES);
+          wait_ready();
+        end
+      join
+      drain("after the core reset");
+      check_first_access(first_before);
+      if (pass_beats - pass_before < 100) begin
+        model.error($sformatf("only %0d pass-through beats checked across the core reset", pass_beats - pass_before));
+      end
+      settle_probes();
+      read_hits(probes, 30);
+      read_back(lines);
+    end
+  endtask
+
+  // Bus reset alone while the cache works
+  task automatic run_bus_reset();
+    line_t lines[$];
+    longint first_before;
+    longint idle_before;
+    settle_probes();
+    add_lines(lines, 1, 10, 30, 2);
+    first_before = passthrough.first_beats_checked;
+    idle_before = pass_idle_checks;
+    fork
+      begin
+        for (int round = 0; round < 10; round++) begin
+          read_hits(probes, 60);
+          random_requests(lines, 20, 50, 50, 0, 0, 0, 0);
+        end
+      end
+      begin
+        core_cycles(150);
+        pulse_bus_reset(RESET_CYCLES);
+        core_cycles(250);
+        pulse_bus_reset(RESET_CYCLES);
+      end
+    join
+    drain("bus resets");
+    core_cycles(20);
+    if (passthrough.first_beats_checked != first_before + 2) begin
+      model.error("the first beat after a bus reset was not checked");
+    end
+    if (pass_idle_checks == idle_before) begin
+      model.error("no idle sideband was checked during the bus resets");
+    end
+    read_back(lines);
+  endtask
+
+  // Pulse both resets, starting together or overlapped
+  task automatic pulse_both(int bus_delay);
+    fork
+      pulse_core_reset(RESET_CYCLES);
+      begin
+        #(real'(bus_delay));
+        pulse_bus_reset(RESET_CYCLES);
+      end
+    join
+  endtask
+
+  // Both resets from random start states and in each phase of the links
+  task automatic run_both_resets();
+    line_t lines[$];
+    line_t dirty[$];
+    int first_before;
+    longint sent_before;
+    string phase;
+    add_lines(lines, 1, 10, 45, 2);
+    add_lines(dirty, 1, 10, 47, 1);
+
+    for (int episode = 0; episode < 7; episode++) begin
+      reset_knobs();
+      first_before = driver.first_cycle_accepts;
+      sent_before = memory.fill_beats_sent;
+      case (episode)
+        0: phase = "random start";
+        1: phase = "write-back between its beats";
+        2: phase = "write-back queued without credit";
+        3: phase = "fill requested, no beat returned";
+        4: phase = "one beat of a fill returned";
+        5: phase = "both beats of a fill just returned";
+        default: phase = "overlapping resets in mid-traffic";
+      endcase
+      say($sformatf("both resets during: %s", phase));
+      case (episode)
+        0: begin
+          fork
+            random_requests(lines, 120, 30, 30, 15, 10, 10, 5);
+            begin
+              core_cycles(random_range(80, 160));
+              pulse_both(0);
+            end
+          join
+        end
+        1: begin
+          foreach (dirty[i]) write_line(dirty[i]);
+          drain("dirty lines");
+          evict_credit_limit = 1;
+          memory.hold_after_write_back_start = 1;
+          for (int t = 20; t < 30; t++) send(OP_READ, make_line(t, 47), 0);
+          while (!memory.write_back_open) @(posedge core_clk);
+          core_cycles(3);
+          pulse_both(0);
+          memory.hold_after_write_back_start = 0;
+        end
+        2: begin
+          foreach (dirty[i]) write_line(dirty[i]);
+          drain("dirty lines");
+          evict_credit_budget = 0;
+          for (int t = 30; t < 36; t++) send(OP_READ, make_line(t, 47), 1);
+          core_cycles(60);
+          pulse_both(3);
+        end
+        3: begin
+          fill_budget = 0;
+          for (int t = 40; t < 44; t++) send(OP_READ, make_line(t, 45), 0);
+          while (memory.pending_beats() < 2) @(posedge core_clk);
+          core_cycles(10);
+          pulse_both(1);
+        end
+        4: begin
+          fill_budget = 1;
+          send(OP_READ, make_line(44, 45), 1);
+          while (memory.fill_beats_sent == sent_before || fill_budget != 0) @(posedge core_clk);
+          core_cycles(2);
+          pulse_both(0);
+        end
+        5: begin
+          fill_delay_min = 8;
+          fill_delay_max = 8;
+          send(OP_WRITE, make_line(45, 45), 0, random_beat());
+          send(OP_READ, make_line(46, 46), 1);
+          while (memory.fill_beats_sent < sent_before + 2) @(posedge core_clk);
+          pulse_both(2);
+        end
+        default: begin
+          fork
+            random_requests(lines, 100, 40, 40, 10, 10, 0, 0);
+            begin
+              core_cycles(random_range(30, 90));
+              fork
+                pulse_core_reset(RESET_CYCLES);
+                begin
+                  #5.3;
+                  pulse_bus_reset(RESET_CYCLES);
+                end
+              join
+            end
+          join
+        end
+      endcase
+      wait_ready();
+      reset_knobs();
+      drain("after both resets");
+      check_first_access(first_before);
+      settle_probes();
+      read_hits(probes, 20);
+      random_requests(lines, 40, 40, 40, 10, 10, 0, 0);
+      read_back(lines);
+      read_back(dirty);
+    end
+  endtask
+
+  // Random mix over a small address set
+  task automatic run_random();
+    line_t lines[$];
+    int config_weight;
+    settle_probes();
+    add_lines(lines, 1, 10, 5, 3);
+    add_lines(lines, 1, 3, 9, 2);
+    config_weight = seed == 2 ? 3 : 0;
+    send_config(3, 1, 0);
+    for (int round = 0; round < 40; round++) begin
+      if (round % 6 == 0) begin
+        fill_delay_min = random_range(1, 10);
+        fill_delay_max = fill_delay_min + random_range(0, 30);
+        driver.gap_percent = random_range(0, 30);
+        say($sformatf("round %0d: fill delay %0d to %0d, gaps %0d%%", round, fill_delay_min, fill_delay_max,
+                      driver.gap_percent));
+      end
+      random_requests(lines, 50, 35, 30, 15, 12, config_weight, 2);
+      if (!probes_settled()) begin
+        settle_probes();
+      end
+      read_hits(probes, 8);
+    end
+    reset_knobs();
+    read_back(lines);
+  endtask
+
+  initial begin
+    model = new(OVERFLOW_ENTRIES);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    trace = $test$plusargs("trace");
+    seed_random(seed);
+    $display("run %s, seed %0d, core_clk %.3f ns, bus_clk 1.000 ns", test_name, seed, period_ns);
+
+    // Start both resets
+    core_rst_n = 0;
+    bus_rst_n = 0;
+    repeat (RESET_CYCLES + 2) @(posedge core_clk);
+    #0.1 core_rst_n = 1;
+    bus_rst_n = 1;
+    wait_ready();
+    say("slice ready");
+
+    case (test_name)
+      "workload":    run_workload();
+      "misses":      run_misses();
+      "locks":       run_locks();
+      "unlock_all":  run_unlock_all();
+      "tag_errors":  run_tag_errors();
+      "credits":     run_credits();
+      "ordering":    run_ordering();
+      "core_reset":  run_core_reset();
+      "bus_reset":   run_bus_reset();
+      "both_resets": run_both_resets();
+      "random":      run_random();
+      default:       model.error($sformatf("unknown run %s", test_name));
+    endcase
+    drain("at the end");
+    finish_run();
+  end
+
+endmodule
