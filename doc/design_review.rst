@@ -6,12 +6,14 @@ The reviewers had no part in the plan. They worked concrete cases through it
 step by step, recomputed its budgets and reported only faults that they
 could show with a failing case. The first review found DR-1 to DR-9. The
 second review read the corrected plan in the same way and found SR-1 to
-SR-6. The fixes below are part of the design described in the Slice
-specification and the Slice interface.
+SR-6. The protocol models then found PM-1 and PM-2 in the rules as planned.
+The fixes below are part of the design described in the Slice
+specification and the Slice interface. Where the RTL closes a case in
+another way than the plan did, the fix gives the RTL.
 
 A cover is a run of the testbench (given by its plusargs), a property of
-the message model or the pipeline model (the Murphi protocol models), or a
-flow run record under ``runs/``.
+the message model or the pipeline model (see Protocol models), or a flow
+run record under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +32,10 @@ flow run record under ``runs/``.
        locked.
      - high
      - The sweep writes only the lock bits and counts, through the write
-       mask, and clears the locked bits of all overflow entries. An
-       unlock-all waits until no MSHR is busy, and the requests behind it
-       wait for the sweep.
+       mask. The commit of the unlock-all clears the locked bits of all
+       overflow entries. An unlock-all waits until all older requests have
+       committed and no MSHR is busy, and the requests behind it wait for
+       the sweep.
      - ``+test=unlock_all``
    * - DR-2
      - At limit 7 with ways 0 to 6 locked, a lock went to the overflow
@@ -43,16 +46,16 @@ flow run record under ``runs/``.
      - The count follows the lock bits of the ways only. An overflow
        unlock clears only the bit of the entry, and an unlock of a line
        that is not locked changes nothing.
-     - ``+test=locks``, invariant "count equals locked ways" of both
-       models
+     - ``+test=locks``, pipeline model invariant "count equals locked
+       ways"
    * - DR-3
      - A miss chose a dirty way that held line V. A read of V one cycle
        later missed, and its fill request left ahead of the write-back of
        V, so the controller returned stale data.
      - high
-     - Each MSHR records its victim line, and accesses to it wait until
-       the write-back is queued. The write-back is queued at the commit of
-       the miss, ahead of later fill requests. Fills start after the evict
+     - The write-back is queued at the commit of the miss, ahead of its
+       fill request and of all later fill requests, and queue order alone
+       keeps a later fill of V behind it. Fills start after the evict
        reads commit, and the controller serves one line in link order.
      - ``+test=misses``, message model invariant "newest data at its
        owner"
@@ -61,8 +64,9 @@ flow run record under ``runs/``.
        flushed and not issued again. The MSHR did not complete and the
        slice hung.
      - high
-     - An internal operation stays in its source until L commits it and
-       is issued again after a cancel.
+     - An internal operation stays in its source until L commits it. A
+       reject cancels no other operation, and an operation cancelled by an
+       unlock-all is issued again.
      - ``+test=misses``, pipeline model liveness "every request
        answered"
    * - DR-5
@@ -70,8 +74,8 @@ flow run record under ``runs/``.
        its response was sampled at edge N+10.
      - high
      - An accepted request enters T in the next cycle. Internal
-       operations, replays and tag-write bubbles use only the cycles after
-       an edge at which ``req_ready`` was low. Single-bit tag errors are
+       operations, replays and empty slots use only the cycles after an
+       edge at which ``req_ready`` was low. Single-bit tag errors are
        corrected in line in C, which is budgeted at 720 ps.
      - ``FIGURE hit_latency_cycles`` in all runs, ``+test=tag_errors``
    * - DR-6
@@ -79,22 +83,24 @@ flow run record under ``runs/``.
        each replay. The flush of younger hits stalled all traffic until the
        fill returned.
      - high
-     - A read or write to a line that an MSHR is fetching joins that MSHR.
-       A reject cancels only the request and younger requests to the same
-       line.
+     - A read or write to a line that an MSHR is fetching joins that MSHR
+       (see PM-1). A reject cancels no other operation, and a rejected
+       request sleeps in the window until an event can have removed its
+       cause.
      - ``+test=misses``
    * - DR-7
-     - An invalidate of way 4 and the tag write of a fill of way 5 in one set each
-       rewrote the two-way tag row from a stale copy and left a line in two
-       ways. A lock that reused an unlocked overflow entry lost a write to
-       the old line of the entry.
+     - An invalidate of way 4 and the tag write of a fill of way 5 in one
+       set each rewrote the two-way tag row from a stale copy and left a
+       line in two ways. A lock that reused an unlocked overflow entry lost
+       a write to the old line of the entry.
      - medium
-     - Tag-writing operations are not issued back to back, and a tag write
-       corrects the row copy of the operations behind it. An operation
-       behind a CAM write drops its hit on the written entry, and a reused
+     - The arbiter leaves 3 empty slots after each tag writer, and no
+       operation behind it holds a stale row copy. An operation whose CAM
+       entry is reserved for another line drops its hit, and a reused
        entry is evicted first.
-     - ``+test=locks``, ``+test=ordering``, pipeline model invariant
-       "one place per line"
+     - ``+test=ordering``, ``+test=locks``, pipeline model invariant
+       "one place per line" (checked with the row-copy correction of the
+       plan in place of the empty slots)
    * - DR-8
      - ``req_ready`` stayed high for one edge after ``core_rst_n`` fell,
        and a request entered a window that was being cleared. Credits
@@ -117,47 +123,48 @@ flow run record under ``runs/``.
        planned size is corrected to the cell count of the first synthesis.
      - Run record of the first synthesis in ``runs/``, with its cell count
    * - SR-1
-     - A write to line X was rejected because no MSHR was free. A read of
-       X accepted after the reject entered the pipeline after the cancel
-       and committed before the replayed write, so it returned the old
-       data.
+     - Found by reading the plan. A write to line X was rejected because
+       no MSHR was free. A read of X, accepted after the reject, committed
+       before the replayed write and returned the old data.
      - high
      - A request is rejected while an older request to the same line is
        uncommitted in the window, and replays go in age order.
      - ``+test=ordering``, message model invariant "newest data at its
        owner"
    * - SR-2
-     - A lock at the limit moved a line from its way to the overflow
-       buffer. A write to the line during the copy went to the old way and
-       was lost at the invalidate, and a miss in the set could choose the
-       way as its victim while it was being copied.
+     - Found by reading the plan. A lock at the limit moved a line from its
+       way to the overflow buffer. A write to the line during the copy went
+       to the old way and was lost at the invalidate, and a miss in the set
+       could choose the way as its victim while it was being copied.
      - high
-     - A move holds an MSHR and marks its source way pending until the
-       invalidate of that way commits.
+     - A move holds an MSHR and marks its source way pending until its
+       last fill operation invalidates that way. A read or write to the
+       line waits until then and is not joined to the move.
      - ``+test=locks``, message model invariant "one owner of a line"
    * - SR-3
-     - An unlock-all waits until no MSHR is busy. Under a continuous stream
-       of misses a new MSHR was always allocated before its replay, so the
-       unlock-all did not commit.
+     - Found by reading the plan. An unlock-all waits until no MSHR is
+       busy. Under a continuous stream of misses a new MSHR was always
+       allocated before its replay, so the unlock-all did not commit.
      - high
-     - Once an unlock-all, or any config, has been rejected, all younger
-       requests are rejected until it commits, and the MSHRs drain.
+     - All requests younger than an uncommitted config are rejected until
+       it commits, and the MSHRs drain.
      - ``+test=unlock_all``, pipeline model liveness "every request
        answered"
    * - SR-4
-     - The handshake outputs were gated by the asynchronous reset, so
-       ``req_ready`` or ``rsp_valid`` could fall at any time within a cycle,
-       inside the setup window of a fabric that keeps running.
+     - Found by reading the plan. The handshake outputs were gated by the
+       asynchronous reset, so ``req_ready`` or ``rsp_valid`` could fall at
+       any time within a cycle, inside the setup window of a fabric that
+       keeps running.
      - medium
      - Both edges of each reset pass a two-flop synchronizer, and the
        handshake outputs are gated by the synchronized reset. No flip-flop
        has an asynchronous reset.
      - ``+test=core_reset``, ``+test=both_resets +seed=3``
    * - SR-5
-     - A row had an uncorrectable error, and a fill then wrote the tag of the
-       other way of the row. The fill encoded the whole row again, so the
-       corrupt tag became a valid tag with a correct code, and later
-       requests hit a wrong line.
+     - Found by reading the plan. A row had an uncorrectable error, and a
+       fill then wrote the tag of the other way of the row. The fill
+       encoded the whole row again, so the corrupt tag became a valid tag
+       with a correct code, and later requests hit a wrong line.
      - high
      - A tag write over an uncorrectable row writes the other way invalid,
        clears its lock and dirty bits and corrects the count. A scrub
@@ -165,12 +172,35 @@ flow run record under ``runs/``.
        uncorrectable, so a row that a fill has repaired keeps its new line.
      - ``+test=tag_errors``
    * - SR-6
-     - A lock of a line already locked in a way of a set at its limit was
-       handled as a new lock at the limit. The line was moved to the
-       overflow buffer, or the lock was refused when the buffer was full or
-       disabled, although the line stayed locked.
+     - Found by reading the plan. A lock of a line already locked in a way
+       of a set at its limit was handled as a new lock at the limit. The
+       line was moved to the overflow buffer, or the lock was refused when
+       the buffer was full or disabled, although the line stayed locked.
      - medium
      - A lock of a locked line changes nothing and is answered LOCKED_SET
        or LOCKED_OVF by where the line is.
-     - ``+test=locks``, message model invariant "count equals locked
+     - ``+test=locks``, pipeline model invariant "count equals locked
        ways"
+   * - PM-1
+     - A lock at the limit missed and took overflow entry 0. A read of
+       beat 0 of the line reached L after both beats had arrived and the
+       fill operation for beat 0 had committed. It joined the MSHR, whose
+       waiter slot for beat 0 was still free, and it was never answered.
+     - high
+     - A read or write joins an MSHR only while none of its fill
+       operations has committed. Later it is rejected and replayed, and it
+       hits once the last fill operation has committed.
+     - Pipeline model liveness "every request answered", the join
+       assertion of ``l2_mshr`` in all runs, bench test pending
+   * - PM-2
+     - A lock at the limit took overflow entry 0 for line Y. A read of Y
+       was accepted directly behind the two fill operations of Y and
+       compared the CAM before the last of them made the entry valid. The
+       read then missed at L although Y was present, and it would have
+       fetched a second copy of Y.
+     - high
+     - The models reject and replay an operation behind a CAM write to the
+       same line. The RTL leaves 3 empty slots after each fill that makes an
+       overflow entry valid, and the next operation compares the CAM after
+       the write.
+     - Pipeline model invariant "one place per line", bench test pending

@@ -307,7 +307,8 @@ for all other responses.
    * - 3
      - LOCK_REFUSED
      - LOCK: the set is at its limit and the overflow buffer is disabled or
-       holds only locked entries. Nothing changed.
+       holds only entries that are locked or being filled. Nothing
+       changed.
    * - 4
      - TAG_ERROR
      - The set has an uncorrectable tag error. The request had no effect.
@@ -393,13 +394,15 @@ or are refused, until the count falls below the new limit. Disabling the
 overflow buffer stops new allocations only. Its entries keep their lines and
 locks, still hit, and can be unlocked and locked again.
 
-An unlock-all waits until no miss or overflow move is in progress. From the
-first time it has to wait, all younger requests also wait, so the misses
-drain under continuous traffic. When it commits, a sweep clears
-the lock bits and lock counts of all 128 sets and the locked bits of all
-overflow entries. Dirty bits, pending bits, replacement state and the
-overflow entries' lines are kept. Requests accepted after the unlock-all
-take effect after the sweep, so a LOCK that follows it stays locked.
+Besides the order that applies to any CONFIG, an unlock-all waits until no
+miss or overflow move is in progress. The requests behind it wait as well,
+and the misses therefore drain under continuous traffic. When it commits,
+the locked bits of all overflow entries are cleared, and a sweep clears the
+lock bits and lock counts of all 128 sets. Dirty bits, pending bits,
+replacement state and the lines of the overflow entries are kept.
+``req_ready`` is low from the edge at which the unlock-all commits until the
+sweep has finished. Requests accepted after the unlock-all take effect after
+the sweep, and a LOCK that follows it stays locked.
 
 Locks
 -----
@@ -442,10 +445,11 @@ fully associative, holds 32 lines and is searched beside the tags.
      - Nothing changes.
      - LOCK_REFUSED
 
-An overflow entry is available when it is invalid, or valid and unlocked.
-The lowest-numbered invalid entry is taken first, and otherwise the
-lowest-numbered unlocked entry. The line in a reused entry is evicted first,
-with a write-back if it is dirty.
+An overflow entry is available when it is invalid, or valid and unlocked,
+and no LOCK is filling it. The lowest-numbered invalid entry is taken
+first, and otherwise the lowest-numbered unlocked entry. The line in a
+reused entry is evicted first, with a write-back if it is dirty, and a LOCK
+that reuses a dirty entry waits for a free write-back slot.
 
 A LOCK is answered when it commits, before a fill or a move completes. The
 line is pending until then, and later requests to it are handled as
@@ -495,10 +499,11 @@ Bit       Node             0 means   1 means
 The walk starts at the root and follows the half that a bit selects, unless
 that half holds no candidate, in which case it takes the other half. A read
 or write hit in way w (bits ``w[2:0]``), a LOCK that sets the lock bit of
-way w and a fill of way w set the bits on the path to point away from it:
-``p[0] = ~w[2]``, ``p[1 + w[2]] = ~w[1]`` and
-``p[3 + 2*w[2] + w[1]] = ~w[0]``. The tree is zero after reset. When a set
-has no candidate, the miss waits.
+way w and a miss that is allocated way w set the bits on the path to point
+away from it: ``p[0] = ~w[2]``, ``p[1 + w[2]] = ~w[1]`` and
+``p[3 + 2*w[2] + w[1]] = ~w[0]``. A miss changes the tree when it commits.
+All other requests and the fills leave the tree as it is. The tree is zero after reset. When a
+set has no candidate, the miss waits.
 
 Misses
 ------
@@ -508,22 +513,26 @@ victim way, or an overflow entry for a LOCK above the limit, and the way or
 entry is pending until its fill completes. A pending way does not hit and is
 not chosen as a victim. The miss sends a fill request on the evict link. If
 the victim is dirty, its write-back is queued on the evict link ahead of
-that fill request.
+that fill request. The fill completes when both beats have been written
+into the array, and the line hits from then on.
 
 * A WRITE that misses stores its beat in the line buffer of the MSHR and is
   answered DONE at commit. The fill does not overwrite a beat that a write
   stored.
 * A READ that misses is answered when the fill writes its beat.
 * A READ or WRITE to a pending line joins the MSHR when no other request
-  waits on the same beat. The request that took the MSHR holds the slot of
-  its beat. A joining WRITE stores its beat and is answered DONE at commit. A
-  joining READ is answered when the fill writes its beat, with the merged
-  data.
-* Any other request to a pending line (a second request to a beat, a LOCK
-  or an UNLOCK) waits until the fill completes.
+  waits on the same beat and neither beat of the fill has been written into
+  the array yet. The request that took the MSHR holds the slot of its beat.
+  A joining WRITE stores its beat and is answered DONE at commit. A joining
+  READ is answered when the fill writes its beat, with the merged data.
+* Any other request to a pending line (a second request to a beat, a READ
+  or WRITE after the first beat has been written, a LOCK or an UNLOCK)
+  waits until the fill completes.
 
 A LOCK that moves a line to the overflow buffer also takes an MSHR, and the
-line is pending until the move completes.
+line is pending until the move completes. A READ or WRITE does not join a
+move. It waits until the move completes and then hits in the overflow
+buffer.
 
 A request that can't be served in its turn is replayed. A replay is not
 seen at the ports except as a later response, and it keeps the order rules
@@ -539,16 +548,19 @@ below.
      - An MSHR is free.
    * - A miss finds no way in its set that is neither locked nor pending.
      - A way of the set is neither locked nor pending.
-   * - A miss has a dirty victim and both write-back slots of the evict
-       buffer are taken.
+   * - A miss finds no invalid way among the ways of its set that are
+       neither locked nor pending, one of those ways is dirty, and both
+       write-back slots of the evict buffer are taken. This holds even when
+       the victim is clean.
      - A write-back has left on the evict link.
-   * - The line is the victim of a miss whose write-back is not yet queued.
-     - The write-back is queued.
+   * - A LOCK reuses a dirty overflow entry and both write-back slots are
+       taken.
+     - A write-back has left on the evict link.
    * - The line is pending and the request can't join the MSHR.
      - The fill or move completes.
    * - An older request to the same line is waiting.
      - The older request has committed.
-   * - An older CONFIG is waiting.
+   * - An older CONFIG has not committed.
      - The CONFIG has committed.
    * - An older unlock-all has committed and its sweep is running.
      - The sweep has finished.
@@ -591,11 +603,11 @@ uncorrectable. It clears their lock and dirty bits and lowers the lock count
 by the number of locked ways lost. A dirty line lost this way is reported
 only by the TAG_ERROR status. After the scrub, requests to these lines miss.
 
-A tag write (a fill, a move or an invalidate) that finds its row
-uncorrectable writes the new line and makes the other way of the row
-invalid, with its lock and dirty bits cleared and the count corrected. The
-line being filled stays valid, and the requests waiting for it are answered
-normally.
+A fill into a way writes the tag with its first beat, and the end of a move
+writes the moved way invalid. If such a tag write finds its row
+uncorrectable, it makes the other way of the row invalid, with its lock and
+dirty bits cleared and the count corrected. A line being filled stays
+valid, and the requests waiting for it are answered normally.
 
 Fill link
 ---------
@@ -611,7 +623,10 @@ The slice returns one ``fill_credit`` pulse for each credit. After reset it
 returns 8 credits, one per cycle, which is one per line-buffer beat of the 4
 MSHRs. It then returns one credit for each beat from the link after that
 beat has been written into the array. This also holds for a beat that the
-slice drops because a WRITE already stored the same beat.
+slice drops because a WRITE already stored the same beat. The slice writes
+a beat into the array without waiting for the other beat of the line, and
+the credit of a beat therefore comes back even while you hold back the
+other one.
 
 Evict link
 ----------
@@ -664,12 +679,13 @@ Requests that meet
        lock place left are answered LOCKED_SET and then LOCKED_OVF or
        LOCK_REFUSED, in commit order.
    * - A request to a pending line (miss in progress)
-     - A READ or WRITE joins when its beat is free. Any other request waits
-       until the fill completes. See Misses.
+     - A READ or WRITE joins when its beat is free and no beat of the fill
+       has been written into the array. Any other request waits until the
+       fill completes. See Misses.
    * - A request to a line that is being moved to the overflow buffer
-     - The line is pending until its way is invalidated, and the request
-       is handled as for a pending line. It then hits in the overflow
-       buffer.
+     - The line is pending until its way is invalidated. All requests to
+       it wait until then, READs and WRITEs included, and then hit in the
+       overflow buffer.
    * - A request to a line just chosen as a victim
      - The line is no longer present, so the request misses and fetches
        the line again. If the line was dirty, its fill request follows the
@@ -679,9 +695,9 @@ Requests that meet
    * - No way of the set free for a miss
      - The miss waits until a fill to the set completes.
    * - Evict buffer full
-     - A miss with a dirty victim waits. Misses with clean victims and hits
-       go on.
-   * - Overflow buffer full of locked lines
+     - A miss waits when its set has no invalid way to allocate and one of
+       the ways that it could take is dirty. Other misses and hits go on.
+   * - Overflow buffer holds only locked entries and entries being filled
      - A LOCK above the limit is answered LOCK_REFUSED, with no change.
    * - Lock limit changed
      - New locks see the new limit from the commit of the CONFIG on.

@@ -136,9 +136,9 @@ Pipeline
 Every access to the tags, the state or the data is an operation in one
 in-order pipeline that takes one operation per cycle. Request operations
 are read, write, lock, unlock and config. Internal operations are fill
-beats, evict reads, overflow moves, tag scrubs and the reset and unlock-all
-sweeps. Each operation makes at most one data-array access and at most one
-tag write.
+beats, evict reads, move reads and tag scrubs. Each operation makes at most
+one data-array access and at most one tag write. The reset and unlock-all
+sweeps do not use the pipeline (see Sweeps).
 
 .. list-table::
    :header-rows: 1
@@ -154,8 +154,8 @@ tag write.
    * - T tag read
      - 1
      - Set index to the tag macros and the state bank. Overflow CAM
-       compare. Same-set and same-line flags against the two operations
-       ahead.
+       compare. Same-set flags against the two operations ahead. Older
+       open requests to the same line looked up in the window.
    * - C compare
      - 2
      - Tag data checked by SEC-DED, a single-bit error corrected, 8 ways
@@ -164,12 +164,13 @@ tag write.
      - 3
      - State forwarded from the two operations ahead. Hit way, or victim
        by pseudo-LRU among ways neither locked nor pending. Lock count
-       against the limit. MSHR allocation. Commit or reject. State and tag
-       writes at the edge.
+       against the limit. MSHR allocation. Commit or reject. State and CAM
+       writes at the edge. A tag row is encoded.
    * - D data address
      - 4
      - Address, enables and write beat to the one macro pair, or the
-       overflow macro, that the operation uses.
+       overflow macro, that the operation uses. The encoded tag row is
+       written.
    * - M way mux
      - 5
      - Macro read, wire to the central channel, 10:1 mux (8 ways, overflow,
@@ -180,14 +181,22 @@ tag write.
 
 The requester samples the response of a read hit at edge 7. The hit
 latency is fixed because an accepted request always enters T in the next
-cycle. Internal operations, replays and tag-write bubbles take only the
-cycles after an edge at which ``req_ready`` was low. The arbiter plans them
-one cycle ahead and lowers ``req_ready`` for each, as often as the pending
-work needs, and a fill therefore always finds a slot.
+cycle. Internal operations and replays take only the cycles after an edge
+at which ``req_ready`` was low. The arbiter (``l2_arbiter``) plans them one
+cycle ahead and lowers ``req_ready`` for each, as often as the pending work
+needs, and a fill therefore always finds a slot. It serves fill beats
+first, then evict reads, move reads, scrubs and replays, and it keeps at
+most one scrub in the pipeline.
 
-The request window holds up to 8 accepted requests until L commits them,
-and its entries retire out of order. The write beat of each request waits in
-an 8-entry write-beat buffer until its D cycle. ``req_ready`` comes from a
+After each operation that writes a tag row, and after each fill operation
+that makes an overflow entry valid, the arbiter leaves the next 3 slots
+empty, with ``req_ready`` low. The reasons are given under Hazards.
+
+The request window (``l2_req_window``) holds up to 8 accepted requests
+until L commits them, and its entries retire out of order. The write beat
+of each request waits in an 8-entry write-beat buffer until its D cycle. A
+window entry is freed one cycle after its commit, which keeps its
+write-beat slot until the D cycle has passed. ``req_ready`` comes from a
 register and is low while the window could not take one more request.
 
 .. list-table:: Data operations (issued by L, performed in D and M)
@@ -225,7 +234,7 @@ register and is low while the window could not take one more request.
 Hazards
 ~~~~~~~
 
-The pipeline reads shared state in T and C and writes it in L, so an
+The pipeline reads shared state in T and C and writes it in L and D, so an
 operation can read state that an operation ahead of it is about to change.
 Each such hazard is closed as follows.
 
@@ -238,106 +247,154 @@ State read-modify-write.
    register file is not read and written in one row at the same edge.
 
 Tag writes.
-   The first fill operation of a line, invalidates (also of a moved line),
-   scrubs and sweeps write tags, at L. The tag macros are single-port, so T is left empty in the
-   cycle of such a write. A tag write rewrites the whole two-way row from
-   the copy that its operation read. To avoid writing back a stale copy, a
-   tag-writing operation is not issued directly behind another one, and a
-   tag write also corrects the row copy and hit vector of the operations
-   behind it to the same set.
+   Three kinds of operation write a tag row: the first fill operation of a
+   line filled into a way, which writes its tag, the last fill operation
+   of a move, which invalidates the source way, and a scrub. The operation
+   rewrites the whole two-way row from the copy that it read in T. L
+   encodes the row and D writes it, which keeps the encoder off the wire
+   to the south band. The tag macros are single-port. The 3 empty slots
+   after a tag writer keep any T read out of the cycle of the write, and
+   the next operation reads the row after the write. No operation behind a
+   tag writer can therefore hold a stale row copy.
+
+Overflow CAM.
+   The CAM (``l2_overflow_cam``) is compared in T and written at L. L
+   reads the valid, locked and dirty bits of the hit entry from the CAM
+   itself, which lets an operation see the flags written by the operations
+   ahead. A lock that reserves an entry for a move or an overflow fill
+   makes it invalid and pending. An operation behind that matched the old
+   line of the entry drops its hit at L, and the old line is evicted first,
+   with a write-back if it is dirty. A pending entry is not chosen for
+   another lock. The last fill operation of an overflow fill or a move
+   makes the entry valid. An operation that compared before that write and
+   reached L after it would miss and fetch a second copy of the line. The
+   3 empty slots after such a fill prevent this case.
 
 Tag errors.
    C corrects a single-bit error in line, so a corrected hit keeps its
-   latency, and a scrub of the row is queued. An uncorrectable error makes
-   the request answer with the error status, unless it hits in the
-   overflow buffer, and queues a scrub. The scrub invalidates both ways of
-   the row only if the scrub read of the row is uncorrectable. It clears
-   their lock and dirty bits and lowers the count by the locked ways lost.
-   A tag write that reads an uncorrectable row keeps its new line, writes
-   the other way of the row invalid, clears the lock and dirty bits of
-   that way and corrects the count. Neither repair clears a pending bit.
-   The tag of a pending way is not used, and its fill writes the tag
-   again.
-
-Overflow CAM.
-   It is written at L, and the two operations behind use their same-line
-   flags. An operation behind a CAM write drops its CAM hit on the entry
-   that was written. Reusing an unlocked entry evicts its line first, with
-   a write-back if it is dirty.
+   latency, and the set is reported for a scrub. An uncorrectable error in
+   any of the 4 rows of a set makes a read, write, lock or unlock answer
+   with the error status, unless it hits in the overflow buffer, and
+   reports the set as well. The sweep logic holds one set for scrubbing.
+   A report for another set is dropped while one is held, and the next
+   access to that set reports it again. A scrub operation mends the lowest
+   bad row of its set. It writes the row back corrected, or invalid when
+   its read of the row is uncorrectable, and it stays requested while
+   other bad rows of the set remain. An invalidating scrub clears the lock
+   and dirty bits of both ways and lowers the count by the locked ways
+   lost. A tag write that reads an uncorrectable row keeps its new line,
+   writes the other way of the row invalid, clears the lock and dirty bits
+   of that way and corrects the count. Neither repair clears a pending
+   bit, and a fill in progress still answers its waiting requests.
 
 Replay.
    L commits an operation or rejects it. A rejected operation forwards the
-   state it read, unchanged. A reject cancels that operation and the younger
-   operations to the same line already in the pipeline, which are issued
-   again in age order. Operations to other lines commit where they are. An
-   operation is also rejected while an older request to its line is still
-   uncommitted in the window. To avoid a younger request overtaking a
-   rejected one, this holds also for requests accepted after the reject.
+   state it read, unchanged. A rejected request sleeps in the window until
+   an event that may have removed its cause: an MSHR frees, a write-back
+   slot frees, a replayed request commits or a sweep runs. A 64-cycle
+   timer also wakes all waiting requests, as a guard against a cause that
+   no event covers. The arbiter replays the oldest awake request first. A
+   reject cancels no other operation. A request is rejected while an older
+   request to its line is still uncommitted in the window, and the younger
+   requests to the line of a rejected request are therefore rejected in
+   turn. This holds also for requests accepted after the reject.
 
 Internal operations in a flush.
-   Each internal operation stays in its source (the MSHR, evict, move,
-   scrub or sweep logic) until L commits it. A cancelled one is then
-   issued again.
+   Each internal operation stays in its source (the MSHR or the scrub
+   request) until L commits it. The only flush is the commit of an
+   unlock-all, which cancels the operations in T and C. A cancelled
+   internal operation is issued again after the sweep.
 
 Moves.
    A lock that moves a line to the overflow buffer holds an MSHR and marks
-   the source way pending until the invalidate of that way commits. While
-   the line is copied, the way can't be chosen as a victim, and a write to
-   the line joins the MSHR or waits, as for a line being fetched. The
-   overflow entry takes the dirty bit of the way, and a joining write sets
-   it.
+   the source way pending. Two move reads copy the line into the line
+   buffer of the MSHR, and two fill operations write it into the reserved
+   entry. The last one makes the entry valid and locked, with the dirty bit
+   of the way. In the same commit it invalidates the source way and clears
+   its pending and dirty bits, which makes it a tag writer as well. A read or
+   write to the line during the move is rejected and replayed, and it hits
+   in the overflow buffer after the move.
 
 Configs and unlock-all.
-   A config is rejected while an older request is uncommitted, and an
-   unlock-all also while any MSHR is busy. Once a config has been rejected,
-   all younger requests are rejected until it commits. The MSHRs therefore
-   drain under continuous misses, and an unlock-all can't wait forever.
-   When an unlock-all commits, the requests behind it are cancelled and
-   wait for its sweep.
+   A config commits only when all older requests in the window have
+   committed, and an unlock-all also needs all MSHRs to be free. All
+   requests, reserved opcodes included, are rejected while an older config
+   is uncommitted. The MSHRs therefore drain under continuous misses, and an
+   unlock-all can't wait forever. While an unlock-all is in C or L, the
+   arbiter plans nothing and lowers ``req_ready`` for the next cycle. Its
+   commit cancels the
+   operations in T and C, clears the locked bits of all overflow entries
+   and starts the unlock-all sweep. The cancelled requests are replayed
+   after the sweep.
 
 Locks
 -----
 
 The lock manager in L applies the lock rules of the Slice interface
 (section Locks). The count of a set follows the lock bits of its ways
-only. It rises when a lock sets the bit of a way or a lock miss allocates
-a way, and falls by one when an unlock clears the bit of a way. An unlock
-of an overflow line clears only the locked bit of the entry, and a lock or
-unlock that finds nothing to change writes nothing. Because the count stays
-at 7 or below, each set keeps an unlocked way, and a miss in any set can
-allocate once the pending fills of the set complete.
+only. It rises by one when a lock sets the bit of a present way, and when
+a lock miss is allocated a way, whose lock bit is set at that commit
+together with its pending bit. It falls by one when an unlock clears the
+bit of a way. The count therefore equals the number of lock bits of the
+set at all times, and a way can be locked and pending at once. An unlock of
+an overflow line clears only the locked bit of the entry, and a lock or
+unlock that finds nothing to change writes nothing. Because the count
+stays at 7 or below, each set keeps an unlocked way, and a miss in any set
+can allocate once the pending fills of the set complete.
 
-The unlock-all sweep writes only the lock bits and counts of both state
-banks, one row of each bank per cycle, through the write mask of the
-register file. Dirty, pending and pseudo-LRU bits are not touched. The 128
-sets take 64 cycles. In the same sweep the locked bits of all overflow
-entries are cleared.
+L also chooses the victim of a miss (``l2_plru``) and updates the
+pseudo-LRU tree of the set in the state row that it writes. A miss updates
+the tree at its commit, and the fill operations leave it unchanged. The
+victim choice and the tree are given in the Slice interface (section
+Replacement).
 
 Misses and MSHRs
 ----------------
 
-A read, write or lock miss allocates one of 4 MSHRs and a way, or an
-overflow entry for a lock above the limit, and marks the way pending. The
-MSHR records its line and its victim line. The miss queues a fill request on
-the evict link and, if the victim is dirty, reads it out with two evict read
-operations into one of the 2 write-back slots of the evict buffer. The
-write-back takes its place in the evict queue when the miss commits, ahead
-of the fill request of the miss and of any fill request queued later. The
-fill operations of an MSHR start only after its evict reads have committed,
-and the memory controller serves requests to one line in link order. An
-access to the victim line is rejected until the write-back is queued, and
-then misses and fetches the written-back line.
+A read, write or lock miss commits when one of the 4 MSHRs is free and, for
+a miss to a way, its set has a way that is neither locked nor pending. It
+allocates the MSHR and the victim way, which is marked pending, or an
+overflow entry for a lock above the limit, which is reserved as pending. The
+MSHR (``l2_mshr``) holds the line, its kind (way fill, overflow fill or
+move), the way or entry, the write-back slot, a dirty flag and one waiter
+slot for each beat. The request that allocates the MSHR takes the waiter
+slot of its beat.
 
-Each MSHR owns a two-beat line buffer in the north band that takes the fill.
-A write miss stores its beat there, marked kept, and the fill does not
-overwrite a kept beat. A read or write to the line joins the MSHR, one
-waiting operation for each beat. When both beats are in, two fill operations
-write the data and the tag. The second clears the pending bit and sets the
-lock or dirty bit where the miss asked for it. The line therefore hits only
-when both beats are in the array, and a way is never locked and pending at
-once. A lock miss raises the count when it commits, and the count then
-includes the lock bit that its fill will set. Waiting reads are answered through the
-fill bypass.
+When the set has no invalid way that is neither locked nor pending, and one
+of those ways is dirty, a miss also needs a free write-back slot, even when
+the way that the walk picks is clean. This keeps the walk out of the commit
+decision. A lock that reuses a dirty overflow entry needs a free slot as
+well. A dirty victim is read out by two evict read operations into one of
+the 2 write-back slots of the evict buffer. The write-back is pushed into
+the evict queue at the miss commit, ahead of the fill request of the miss,
+and all later fill requests are queued behind it. A later miss to the victim
+line therefore fetches the written-back data, because the memory controller
+serves requests to one line in link order. The queue order is the only guard
+of the victim line. The fill operations of an MSHR wait until its evict
+reads have committed, which lets the victim be read before it is
+overwritten.
+
+Each MSHR owns a two-beat line buffer in the north band that takes the
+fill. A write miss stores its beat there, marked kept, and the fill does
+not overwrite a kept beat. A fill operation is issued for each beat once
+that beat is in the line buffer, in the order in which the beats arrive,
+without waiting for the other beat. Its fill credit then returns even
+while the controller holds back the other beat. The first fill operation
+of a way fill writes the tag. The last one clears the pending bit, sets the
+dirty bit if a write stored a beat, frees the MSHR and wakes the waiting
+requests. The line hits only
+from then on. For an overflow fill, the last fill operation makes the
+entry valid and locked. Each fill operation answers the read that waits on
+its beat, through the fill bypass.
+
+A read or write to a line that an MSHR is fetching joins that MSHR when
+the waiter slot of its beat is free and none of the fill operations of the
+MSHR has committed. A joining write stores its beat in the line buffer and
+is answered at commit. Any other access to a pending line is rejected and
+replayed, and so is an access to a line that is being moved. A fill
+operation answers only the waiter that it finds at its commit, which is
+why a read can't join once the first fill operation has committed. Such a
+read hits after the last fill operation.
 
 The evict queue holds 8 entries and can't overflow, because at most 2
 write-backs and 4 fill requests can be queued at once. The credit rules of
@@ -354,33 +411,53 @@ Internal operations
    * - Operation
      - Source
      - Work
-   * - reset sweep
-     - sweep logic
-     - 128 cycles after core reset. Writes all tag rows invalid with a
-       correct code and clears all state rows.
-   * - unlock-all sweep
-     - sweep logic
-     - Clears lock bits and counts through the write mask.
    * - fill beat
      - MSHR
-     - ``DK_FILL``. The first of the two also writes the tag.
+     - ``DK_FILL`` of one beat, issued when the beat is in the line
+       buffer. The first of a way fill writes the tag. The last clears the
+       pending bit and frees the MSHR.
    * - evict read
      - MSHR
-     - ``DK_EVICT_RD``, two per dirty victim.
-   * - overflow move
+     - ``DK_EVICT_RD``, two per dirty victim, before any fill operation.
+   * - move read
      - MSHR
-     - Two ``DK_MOVE_RD`` reads, two fill beats into the overflow entry,
-       then the invalidate of the source way.
+     - ``DK_MOVE_RD``, two per move, followed by the two fill operations
+       into the overflow entry. The last of these invalidates the source
+       way.
    * - scrub
-     - scrub queue
-     - Reads a tag row and writes it back corrected, or invalid if it is
-       uncorrectable.
+     - sweep logic
+     - Rewrites the lowest bad tag row of its set, corrected, or invalid if
+       it is uncorrectable.
    * - replay
      - request window
      - A rejected request issued again.
 
-When several are waiting, the arbiter serves sweeps first, then fills, evict
-reads, overflow moves, scrubs and replays.
+Sweeps
+~~~~~~
+
+The sweeps are not pipeline operations. The sweep logic (``l2_sweep``)
+drives the write ports of the tag macros and the state register files
+directly. While a sweep runs, the arbiter issues nothing and ``req_ready``
+is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Sweep
+     - Length
+     - Writes
+   * - reset
+     - 128 cycles
+     - After core reset, the tag rows of set r in all 4 macros at edge
+       3 + r after the pin rises (counted as in the Slice interface,
+       section Resets), all ways invalid with a correct code, and the whole
+       state row of set r in its bank in the same cycle.
+   * - unlock-all
+     - 64 cycles
+     - After the commit of an unlock-all, row r of both state banks in
+       cycle r, through the write mask, so that only the lock bits and the
+       count are cleared. Dirty, pending and pseudo-LRU bits are kept.
 
 Clocks and resets
 -----------------
@@ -400,12 +477,12 @@ edge even when the pin falls in mid-traffic. The edge counts, the minimum
 length of each reset and the link bring-up are given in the Slice interface
 (section Resets).
 
-After core reset, the reset sweep writes the tag and state arrays. It writes
-tag row r at edge 3 + r after the pin rises, and the last row at edge 130.
-A done flag set at that edge lets ``req_ready`` and the first
-``fill_credit`` register at edge 131. The memory controller is reset by ``core_rst_n`` as well and grants
-its first evict credits only after the first ``fill_credit`` pulse. No
-credit can then arrive while the counter is still in reset.
+After core reset, the reset sweep (see Sweeps) writes the tag and state
+arrays, and its last rows are written at edge 130. A done flag set at that
+edge lets ``req_ready`` and the first ``fill_credit`` register at edge 131.
+The memory controller is reset by ``core_rst_n`` as well and grants its
+first evict credits only after the first ``fill_credit`` pulse. No credit
+can then arrive while the counter is still in reset.
 
 During ``bus_rst_n`` both pass-through stages hold the sideband at zero,
 which the packet buffer reads as idle, and the data bits have no reset.
@@ -415,12 +492,14 @@ Scan and clock gating
 
 Each register bank has an integrated clock gate (``ICGx1_ASAP7_75t_R``
 behind the ``l2_clock_gate`` wrapper) with ``scan_en`` on its test enable.
-The flow inserts scan and stitches 8 chains.
+The RTL has 155 of them. The flow inserts scan and stitches 8 chains, and
+the 9,443 flip-flops of the RTL on ``core_clk`` (see Sizes) are spread over
+chains 0 to 6.
 
 =======  ========  ================  ===============
 Chain    Clock     Flip-flops        Pins
 =======  ========  ================  ===============
-0 to 6   core_clk  about 1,250 each  south
+0 to 6   core_clk  about 1,350 each  south
 7        bus_clk   1,056             west in, east out
 =======  ========  ================  ===============
 
@@ -587,7 +666,7 @@ LVT cells, because SLVT cells are limited to 32% of the instances.
 Sizes
 -----
 
-.. list-table::
+.. list-table:: Planned sizes
    :header-rows: 1
    :widths: 56 22 22
 
@@ -622,6 +701,59 @@ Sizes
 The estimate is about 45,000 placed cells, which take about 6,100 um2,
 against about 50,000 planned for the slice.
 
+The RTL has 10,501 flip-flops at an ``OVERFLOW_DEPTH`` of 32, counted by
+Yosys after ``proc``, before synthesis. The table gives them by module.
+The total is about 800 above the plan. The MSHRs and the two links hold
+4,035 of them against 3,200 planned, mostly in the evict queue and the
+registered outputs of the evict link.
+
+.. list-table:: Flip-flops in the RTL
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Module
+     - Contents
+     - Flip-flops
+   * - ``l2_req_window``
+     - 8 request entries, ages, replay state
+     - 479
+   * - ``l2_arbiter``
+     - planned operation, ``req_ready``, empty-slot count
+     - 65
+   * - ``l2_tag_stage``
+     - T, C and L registers
+     - 491
+   * - ``l2_lock_manager``
+     - forwarding, tag row, D and queue-push registers
+     - 257
+   * - ``l2_config``, ``l2_sweep``
+     - limit, enable, sweep count, scrub request
+     - 22
+   * - ``l2_overflow_cam``
+     - 32 entries
+     - 1,216
+   * - ``l2_mshr``
+     - 4 MSHRs, write-back slot flags
+     - 310
+   * - ``l2_data_path``
+     - write-beat buffer (2,048), fill bypass, M and response registers
+     - 2,876
+   * - ``l2_fill_link``
+     - 8 line-buffer beats, flags, credits
+     - 2,081
+   * - ``l2_evict_link``
+     - evict queue, 4 write-back beats, link registers, credits
+     - 1,644
+   * - ``l2_passthrough``
+     - two stages of 528 bits
+     - 1,056
+   * - ``l2_reset_sync``
+     - two synchronizers
+     - 4
+   * - total
+     -
+     - 10,501
+
 ``OVERFLOW_DEPTH`` sets the number of overflow entries, from 16 to 32. It
 moves area the most, about 2,500 cells over its range, and the estimate
 stays below 50,000 even at 32 entries, so the depth is planned at 32. The
@@ -634,30 +766,95 @@ under ``runs/``. If you change the depth, change it in the Slice interface
 Verification
 ------------
 
-The testbench checks the slice against a SystemVerilog reference model
-written from this specification and the Slice interface. Two small Murphi
-models check the protocol. The message model covers requests, responses, fills, evictions and
-credits. The pipeline model covers stages A to L with their tables,
-forwarding, bubbles and replays. Both are run by ``make model``.
+Protocol models
+~~~~~~~~~~~~~~~
 
-Both models use the smallest size at which requests collide: three lines
-that map to one set of 2 ways, one overflow entry, a lock limit of 1, 2
-MSHRs and 2 request IDs. The message model adds one write-back slot, one
-evict credit and two data values, and checks that a line has one owner,
-that the owner holds the newest data, that the count equals the locked
-ways, that credits are conserved and that all requests are answered. It
-leaves out configs, tag errors and resets, and it lets a miss pick any
-candidate way where the pseudo-LRU walk would pick one. The pipeline model
-adds the unlock-all sweep and checks that a line has one place, that a
-locked way is not pending, that the count equals the locked ways and
-that all requests are answered. It carries no data and leaves out tag
-errors, scrubs and the other config fields.
+Two small Murphi models in ``model/`` check the ordering and replay rules,
+and ``make model`` runs them. The message model follows requests,
+responses, fills, write-backs and credits between the fabric, the slice
+and the memory controller. The pipeline model follows stages T, C and L
+cycle by cycle, with their tables, forwarding, tag-write bubbles and
+replays.
+The Protocol models document gives their sizes, checks and results, and
+what they leave out.
 
-The self-checking testbench uses the reference model as its scoreboard and
-injects tag errors through the tag macro model. Each run prints
-``FIGURE hit_latency_cycles`` (the maximum over its read hits) and
-``FIGURE locked_evictions``, and ends with ``BENCH PASS`` or
-``BENCH FAIL``.
+The models found two faults in the rules as planned, and both are fixed in
+the design (PM-1 and PM-2 in the Design review). A read that joined an MSHR
+after its first fill operation had committed was never answered. A read or
+write joins an MSHR only before that point. A fill that made an overflow
+entry valid hid the line from a read that had already compared the CAM, and
+the read would have fetched a second copy. The RTL leaves 3 empty slots
+after such a fill. The models also needed the rules on unlock-all ordering,
+moves, pending overflow entries and fill credits that are stated in the
+sections above. With fewer fill credits than line-buffer beats, the message
+model deadlocks. The slice returns 8 credits, two for each MSHR, and that
+number must not be lowered.
+
+The RTL differs from the models in the following rules, and these RTL
+rules are checked by the testbench alone.
+
+.. list-table:: Rules in the models and in the RTL
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Rule
+     - Models
+     - RTL
+   * - Lock bit of a lock miss into a way
+     - The pipeline model sets it with the last fill operation and raises
+       the count at the commit.
+     - Set at the commit, together with the count. A way can be locked
+       and pending.
+   * - Order of the two fill operations
+     - Beat 0, then beat 1, in the pipeline model.
+     - The order in which the beats arrive. The first writes the tag.
+   * - Tag row copies behind a tag write
+     - The pipeline model corrects them and does not issue tag writers
+       back to back.
+     - Not needed, because 3 empty slots follow each tag writer.
+   * - Operation behind a CAM write to the same line
+     - Rejected and replayed in the pipeline model.
+     - Can't occur, because 3 empty slots follow a fill that makes an
+       entry valid.
+   * - Access to a victim line before its write-back is queued
+     - Left open by the message model.
+     - No reject. The write-back and the fill requests keep their order
+       in the evict queue.
+
+Testbench
+~~~~~~~~~
+
+The self-checking testbench in ``tb/`` drives the request port and a memory
+controller model on both links, and it checks each response and each link
+transfer against a SystemVerilog reference model written from this
+specification and the Slice interface. A checker compares the pass-through
+with its input two ``bus_clk`` edges earlier. Tag errors are injected
+through the tag macro model. The bench gives a read the hit latency only
+where no rule can delay it. Its line must be locked, with a second LOCK of
+the line already answered, no CONFIG may be waiting, its set must have no
+open tag error, and no older LOCK, UNLOCK or miss to the line may be
+outstanding. A read that counts as a hit must be answered 7 edges after its
+acceptance. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, and
+sign-off reads its figures against the limits of the specification.
+
+.. list-table:: Bench figures
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Figure
+     - Meaning
+     - Limit
+   * - ``FIGURE throughput_gbps``
+     - Workload run only. Beats of the stream times 32 B, over the time
+       from its first to its last response plus one period.
+     - at least 28.8
+   * - ``FIGURE hit_latency_cycles``
+     - All runs. The largest latency among reads that count as hits.
+     - at most 7
+   * - ``FIGURE locked_evictions``
+     - All runs. Fill requests and write-backs of a line that the model
+       holds as locked.
+     - 0
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -666,37 +863,56 @@ injects tag errors through the tag macro model. Each run prints
    * - Run
      - Covers
    * - ``+test=workload``
-     - Sustained hit stream. Prints ``FIGURE throughput_gbps`` (at least
-       28.8) and gives the activity for power.
+     - 64 lines locked in ways at limit 1 and 8 in the overflow buffer,
+       then a stream of 2,400 requests, one per cycle and a quarter of them
+       writes. Measures the throughput and gives the activity for power.
    * - ``+test=misses``
-     - Misses, dirty evictions, whole-line reads over misses, accesses to
-       a victim line right after the miss, fills behind rejected requests.
+     - Capacity misses and dirty evictions in two sets, whole-line reads
+       over misses with hits between, victim lines read and written right
+       after the miss that evicts them, and more misses than MSHRs with
+       fills arriving behind replays.
    * - ``+test=locks``
-     - Limits 1 and 7, overflow full and disabled, overflow unlocks,
-       repeated locks and unlocks, writes and misses during a move, fills
-       and moves in one set.
+     - Lock, relock and unlock at limit 1, the overflow buffer filled until
+       locks are refused, unlocked entries reused (one of them dirty), the
+       overflow buffer disabled, limit 7 with one way left for misses,
+       repeated lock and unlock, a limit lowered below a count, writes and
+       misses during a move, and fills and moves in one set.
    * - ``+test=unlock_all``
-     - Unlock-all in mid-traffic with dirty lines, pending misses and a
-       lock right behind, and under continuous misses.
+     - Unlock-all behind continuous misses with dirty locked lines in four
+       sets and a lock right behind it, new locks from a count of zero, the
+       formerly locked lines evicted and read back, and an unlock-all while
+       misses wait for slow fills.
    * - ``+test=tag_errors``
-     - Injected single and double tag errors, a fill into a row with a
-       double error, hit latency kept.
+     - Single-bit errors with hits keeping their latency and data, a double
+       error in a row of two locked lines (one of them dirty) until the
+       scrub, a double error written at the tag write of a fill, and a fill
+       into a row with a double error.
    * - ``+test=credits``
-     - Credit starvation on both links.
+     - One evict credit at a time with fills in bursts that use up the fill
+       credits, then evict credits withheld and fill beats withheld while
+       hits go on.
    * - ``+test=ordering``
-     - Same-line ordering, a younger request behind a rejected one,
-       back-to-back tag and CAM writes.
+     - Same-line sequences on missing and present lines, younger requests
+       behind a replayed miss, three misses in each of 8 sets with one fill
+       delay so that their fills meet, and overflow entries unlocked,
+       reused and relocked back to back.
    * - ``+test=core_reset``
-     - Core reset alone in mid-traffic at minimum length, an access in the
-       first cycle after release, pass-through kept running.
+     - Two core resets of minimum length in random traffic, with requests
+       waiting at release and one of them accepted in the first cycle
+       after it. The pass-through is checked across each reset.
    * - ``+test=bus_reset``
-     - Bus reset alone in mid-traffic at minimum length, a beat in the
-       first cycle after release, cache kept running.
+     - Two bus resets of minimum length while the cache serves hits and
+       misses, with an idle sideband during reset and the first beat after
+       release checked.
    * - ``+test=both_resets +seed=3``
-     - Both resets together from a random start, at minimum length, in
-       each phase of traffic.
+     - Both resets of minimum length from a random start, between the beats
+       of a write-back, with a write-back waiting for credit, with a fill
+       requested and none, one or both beats returned, and overlapped in
+       mid-traffic.
    * - ``+test=random +seed=1``
-     - Random mix of all opcodes over a small address set, so that
-       requests collide.
+     - 2,000 random reads, writes, locks, unlocks and reserved opcodes over
+       36 lines in 5 sets at limit 3, with changing fill delays and request
+       gaps.
    * - ``+test=random +seed=2``
-     - The same with another seed, config changes included.
+     - The same with another seed, and with config packets that change the
+       limit and the overflow enable and sometimes unlock all.
