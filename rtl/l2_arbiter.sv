@@ -85,7 +85,7 @@ module l2_arbiter
       plan_op_next.line = mshr_line[fill_index];
       mshr_grant = open_slot;
       mshr_grant_index = fill_index;
-      writer = fill_last ? mshr_kind[fill_index] != MSHR_WAY : mshr_kind[fill_index] != MSHR_OVERFLOW;
+      writer = fill_last ? mshr_kind[fill_index] != MSHR_WAY : mshr_kind[fill_index] == MSHR_WAY;
     end else if (evict_request) begin
       plan_op_next.kind = KIND_EVICT_READ;
       plan_op_next.mshr = evict_index;

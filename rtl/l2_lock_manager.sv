@@ -51,6 +51,7 @@ module l2_lock_manager
 
   input  logic [3:0]   mshr_busy,
   input  logic [33:0]  mshr_line [4],
+  input  logic [1:0]   mshr_kind [4],
   input  logic [4:0]   mshr_entry [4],
   input  logic         mshr_wbslot [4],
   input  logic         mshr_dirty [4],
@@ -58,6 +59,8 @@ module l2_lock_manager
   input  logic [1:0]   mshr_waiter_read [4],
   input  logic [7:0]   mshr_waiter_id [4][2],
   input  logic [1:0]   mshr_fill_done [4],
+  input  logic [55:0]  repair_row,
+  output logic [1:0]   repair_pair,
   input  logic         mshr_free_found,
   input  logic [1:0]   mshr_free_index,
   input  logic         wbslot_found,
@@ -143,6 +146,7 @@ module l2_lock_manager
   logic        hit_dirty;
   logic        overflow_hit;
   logic [3:0]  mshr_match;
+  logic [3:0]  mshr_joinable;
   logic        mshr_hit;
   logic [1:0]  mshr_index;
   logic        waiter_free;
@@ -189,11 +193,13 @@ module l2_lock_manager
   logic [1:0]  op_mshr;
   logic        fill_first;
   logic        fill_last;
+  logic        fill_tag_write;
   logic [1:0]  fill_pair;
   logic        fill_partner;
   logic [55:0] fill_row;
   logic [7:0]  drop_ways;
-  logic [7:0]  scrub_ways;
+  logic [7:0]  lost_ways;
+  logic [1:0]  lost_locks;
   logic [2:0]  dropped_locks;
   logic [7:0]  victim_ways;
   logic [7:0]  fill_ways;
@@ -272,7 +278,15 @@ module l2_lock_manager
     end
   end
 
-  assign waiter_free = !mshr_waiter_used[mshr_index][l_op.beat] && !mshr_fill_done[mshr_index][l_op.beat];
+  // Join a fetch only before its first fill operation and never a move
+  // A fill operation answers only the waiters that it finds at its own
+  // commit, so a later joiner of its beat would never be answered. A request
+  // that can't join is replayed and hits once the last fill commits.
+  for (genvar i = 0; i < 4; i++) begin : g_join
+    assign mshr_joinable[i] = mshr_fill_done[i] == 2'b00 && mshr_kind[i] != MSHR_MOVE && !mshr_waiter_used[i][l_op.beat];
+  end
+
+  assign waiter_free = |(mshr_match & mshr_joinable);
 
   // Choose a victim among ways neither locked nor pending
   assign candidates = ~state_in.lock & ~state_in.pending;
@@ -485,17 +499,25 @@ module l2_lock_manager
   end
 
   // Rewrite tag rows for fills, moves and scrubs
-  // The first fill operation of a line writes its tag, so every response
-  // from the fill comes after the tag write. A row that reads uncorrectable
-  // loses its other way, whose lock and dirty bits go with it, so a tag
-  // write never copies a corrupt tag.
+  // The first fill operation of a line in a way writes its tag, so every
+  // response from the fill comes after the tag write. The last fill
+  // operation of a move invalidates the source way in the same operation
+  // that makes the overflow entry valid.
+  assign fill_tag_write = (fill_first && l_op.mshr_kind == MSHR_WAY) || (fill_last && l_op.mshr_kind == MSHR_MOVE);
   assign fill_pair = l_op.way[2:1];
   assign fill_partner = !l_op.way[0];
+
+  // Rebuild an uncorrectable row from the MSHRs that own its ways
+  // A tag write never copies a corrupt tag. A way of the row that no MSHR
+  // owns is written invalid and loses its lock and dirty bits. A way that an
+  // MSHR fills or moves keeps them and takes its tag from the MSHR, because
+  // its first fill operation may already have written the tag.
+  assign repair_pair = l_op.kind == KIND_SCRUB ? scrub_row : fill_pair;
 
   always_comb begin
     fill_row = l_rows[fill_pair];
     if (l_uncorrectable[fill_pair]) begin
-      fill_row = '0;
+      fill_row = repair_row;
     end
     if (l_op.mshr_kind == MSHR_WAY) begin
       fill_row[l_op.way[0] * 28 +: 28] = {1'b1, l_op.line[33:7]};
@@ -523,7 +545,7 @@ module l2_lock_manager
     row_index = fill_pair;
     row_data = fill_row;
     drop_ways = '0;
-    if (live && fill_first && l_op.mshr_kind != MSHR_OVERFLOW) begin
+    if (live && fill_tag_write) begin
       row_write = 1'b1;
       if (l_uncorrectable[fill_pair]) begin
         drop_ways[{fill_pair, fill_partner}] = 1'b1;
@@ -531,7 +553,7 @@ module l2_lock_manager
     end
     if (l_op.kind == KIND_SCRUB) begin
       row_index = scrub_row;
-      row_data = l_uncorrectable[scrub_row] ? '0 : l_rows[scrub_row];
+      row_data = l_uncorrectable[scrub_row] ? repair_row : l_rows[scrub_row];
       row_write = live && |bad_rows;
       if (live && l_uncorrectable[scrub_row]) begin
         drop_ways[{scrub_row, 1'b0}] = 1'b1;
@@ -573,14 +595,16 @@ module l2_lock_manager
   assign tag_write_data = sweep_tag_write ? 64'd0 : tag_row_code;
 
   // Count the locked ways that a tag write drops
-  assign scrub_ways = drop_ways & state_in.lock;
+  // A pending way keeps its lock and dirty bits. The dropped ways all lie in
+  // the rewritten row, so only its two ways are counted, which keeps the
+  // count short in the L loop.
+  assign lost_ways = drop_ways & ~state_in.pending;
 
-  always_comb begin
-    dropped_locks = '0;
-    for (int w = 0; w < 8; w++) begin
-      dropped_locks = dropped_locks + 3'(scrub_ways[w]);
-    end
+  for (genvar b = 0; b < 2; b++) begin : g_lost
+    assign lost_locks[b] = lost_ways[{repair_pair, 1'(b)}] && state_in.lock[{repair_pair, 1'(b)}];
   end
+
+  assign dropped_locks = 3'(lost_locks[0]) + 3'(lost_locks[1]);
 
   // Form the next state row
   assign victim_ways = 8'b1 << victim;
@@ -630,8 +654,8 @@ module l2_lock_manager
       state_modify = 1'b1;
     end
     if (|drop_ways) begin
-      lock_next = lock_next & ~drop_ways;
-      dirty_next = dirty_next & ~drop_ways;
+      lock_next = lock_next & ~lost_ways;
+      dirty_next = dirty_next & ~lost_ways;
       count_next = count_next - dropped_locks;
       state_modify = 1'b1;
     end
@@ -778,15 +802,34 @@ module l2_lock_manager
   assign q1_mshr = queued_fill_mshr;
   assign q1_wbslot = queued_wbslot;
 
-  // Check the lock count and the pipeline rules
+  // Check the lock count, the victim and the tag port
+  function automatic logic [3:0] lock_total(logic [7:0] bits);
+    lock_total = '0;
+    for (int w = 0; w < 8; w++) begin
+      lock_total = lock_total + 4'(bits[w]);
+    end
+  endfunction
+
   always @(posedge clk) begin
     if (!rst && l_valid) begin
-      assert (state_in.count == 3'($countones(state_in.lock)))
-        else $error("lock count %0d differs from lock bits %b in set %0d", state_in.count, state_in.lock, l_op.line[6:0]);
+      assert ({1'b0, state_in.count} == lock_total(state_in.lock))
+        else $error("lock count %0d read for set %0d differs from lock bits %b", state_in.count, l_op.line[6:0], state_in.lock);
     end
-    if (!rst && commit && alloc_valid && !use_overflow) begin
-      assert (!(|(state_in.pending & (8'b1 << alloc_way))))
-        else $error("victim way %0d of set %0d is pending", alloc_way, l_op.line[6:0]);
+    if (!rst && |state_write && !(|sweep_state_write)) begin
+      assert ({1'b0, state_next.count} == lock_total(state_next.lock))
+        else $error("lock count %0d written to set %0d differs from lock bits %b", state_next.count, l_op.line[6:0], state_next.lock);
+    end
+    if (!rst && alloc_valid && !use_overflow) begin
+      assert (!(|((state_in.lock | state_in.pending) & (8'b1 << alloc_way))))
+        else $error("victim way %0d of set %0d is locked or pending", alloc_way, l_op.line[6:0]);
+    end
+    if (!rst && row_write) begin
+      assert (!(|tag_row_write))
+        else $error("tag write of set %0d follows the tag write of set %0d", l_op.line[6:0], tag_row_set);
+    end
+    if (!rst && sweep_tag_write) begin
+      assert (!(|tag_row_write))
+        else $error("tag write of set %0d meets the reset sweep", tag_row_set);
     end
   end
 

@@ -53,6 +53,10 @@ module l2_mshr (
   input  logic        grant_valid,
   input  logic [1:0]  grant_index,
 
+  input  logic [6:0]  repair_set,
+  input  logic [1:0]  repair_pair,
+  output logic [55:0] repair_row,
+
   output logic [3:0]  busy,
   output logic [33:0] line [4],
   output logic [1:0]  kind [4],
@@ -288,5 +292,36 @@ module l2_mshr (
   assign evict_beat = evict_done[evict_index][0];
   assign move_request = |wants_move;
   assign move_beat = move_done[move_index][0];
+
+  // Give the tags of the ways that the MSHRs fill or move in one row
+  always_comb begin
+    repair_row = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (busy[i] && kind[i] != l2_pkg::MSHR_OVERFLOW && line[i][6:0] == repair_set && way[i][2:1] == repair_pair) begin
+        repair_row[way[i][0] * 28 +: 28] = {1'b1, line[i][33:7]};
+      end
+    end
+  end
+
+  // Check that every waiter is answered before its MSHR frees
+  // A waiter is answered by the fill operation of its beat. A request joins
+  // only before the first fill operation, and the last fill operation frees
+  // the MSHR only after the other one has committed.
+  always @(posedge clk) begin
+    if (!rst && alloc_valid) begin
+      assert (!busy[free_index])
+        else $error("MSHR %0d allocated while busy", free_index);
+    end
+    if (!rst && join_valid) begin
+      assert (busy[join_index] && fill_done[join_index] == 2'b00 && !waiter_used[join_index][join_beat] && kind[join_index] != l2_pkg::MSHR_MOVE)
+        else $error("request joins beat %0d of MSHR %0d, which it can't join", join_beat, join_index);
+    end
+    if (!rst && outcome_valid && outcome_commit && outcome_kind == l2_pkg::KIND_FILL) begin
+      assert (!fill_done[outcome_index][outcome_beat])
+        else $error("second fill operation for beat %0d of MSHR %0d", outcome_beat, outcome_index);
+      assert (!outcome_last || fill_done[outcome_index][!outcome_beat])
+        else $error("MSHR %0d frees before the fill operation of beat %0d", outcome_index, !outcome_beat);
+    end
+  end
 
 endmodule

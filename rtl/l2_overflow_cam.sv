@@ -141,4 +141,12 @@ module l2_overflow_cam #(
   assign choice_dirty = dirty[choice_entry];
   assign choice_line = entry_line[choice_entry];
 
+  // Check that a lock never reserves a pending or locked entry
+  always @(posedge clk) begin
+    if (!rst && write_valid && write_pending) begin
+      assert (!pending[write_entry] && !locked[write_entry])
+        else $error("overflow entry %0d reserved while pending or locked", write_entry);
+    end
+  end
+
 endmodule

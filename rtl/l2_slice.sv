@@ -163,6 +163,8 @@ module l2_slice
   logic [1:0]  mshr_waiter_read [4];
   logic [7:0]  mshr_waiter_id [4][2];
   logic [1:0]  mshr_fill_done [4];
+  logic [1:0]  repair_pair;
+  logic [55:0] repair_row;
 
   logic        init_done;
   logic        sweep_active;
@@ -433,6 +435,7 @@ module l2_slice
     .cam_clear_locks      (cam_clear_locks),
     .mshr_busy            (mshr_busy),
     .mshr_line            (mshr_line),
+    .mshr_kind            (mshr_kind),
     .mshr_entry           (mshr_entry),
     .mshr_wbslot          (mshr_wbslot),
     .mshr_dirty           (mshr_dirty),
@@ -440,6 +443,8 @@ module l2_slice
     .mshr_waiter_read     (mshr_waiter_read),
     .mshr_waiter_id       (mshr_waiter_id),
     .mshr_fill_done       (mshr_fill_done),
+    .repair_row           (repair_row),
+    .repair_pair          (repair_pair),
     .mshr_free_found      (mshr_free_found),
     .mshr_free_index      (mshr_free_index),
     .wbslot_found         (wbslot_found),
@@ -548,6 +553,9 @@ module l2_slice
     .move_beat        (move_next_beat),
     .grant_valid      (mshr_grant),
     .grant_index      (mshr_grant_index),
+    .repair_set       (l_op.line[6:0]),
+    .repair_pair      (repair_pair),
+    .repair_row       (repair_row),
     .busy             (mshr_busy),
     .line             (mshr_line),
     .kind             (mshr_kind),
