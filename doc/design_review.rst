@@ -191,7 +191,7 @@ run record under ``runs/``.
        operations has committed. Later it is rejected and replayed, and it
        hits once the last fill operation has committed.
      - Pipeline model liveness "every request answered", the join
-       assertion of ``l2_mshr`` in all runs, bench test pending
+       assertion of ``l2_mshr`` in all runs, ``+test=ordering``
    * - PM-2
      - A lock at the limit took overflow entry 0 for line Y. A read of Y
        was accepted directly behind the two fill operations of Y and
@@ -203,4 +203,4 @@ run record under ``runs/``.
        same line. The RTL leaves 3 empty slots after each fill that makes an
        overflow entry valid, and the next operation compares the CAM after
        the write.
-     - Pipeline model invariant "one place per line", bench test pending
+     - Pipeline model invariant "one place per line", ``+test=locks``

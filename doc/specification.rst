@@ -284,8 +284,12 @@ Tag errors.
    and dirty bits of both ways and lowers the count by the locked ways
    lost. A tag write that reads an uncorrectable row keeps its new line,
    writes the other way of the row invalid, clears the lock and dirty bits
-   of that way and corrects the count. Neither repair clears a pending
-   bit, and a fill in progress still answers its waiting requests.
+   of that way and corrects the count. Neither repair touches a way that
+   an MSHR owns. Its tag is rebuilt from the line address that the MSHR
+   holds, and its pending, lock and dirty bits are kept, so a lock miss
+   that was answered LOCKED_SET keeps its lock through a tag error while
+   its fill is in flight. A fill in progress still answers its waiting
+   requests.
 
 Replay.
    L commits an operation or rejects it. A rejected operation forwards the

@@ -28,7 +28,14 @@ module l2_memory_controller (
     bit       beat;
     beat_t    data;
     longint   due;
+    bit       held;
   } fill_beat_t;
+
+  typedef struct {
+    line_t  line;
+    bit     beat;
+    longint at_edge;
+  } link_record_t;
 
   fill_beat_t pending[$];
   bit     started = 0;
@@ -42,6 +49,12 @@ module l2_memory_controller (
   longint fill_starved_edges = 0;
   longint fill_requests_seen = 0;
   bit     hold_after_write_back_start = 0;
+
+  // Held beats wait for release_beat, and the latest link events are kept
+  bit           hold_fills = 0;
+  longint       last_request_edge = 0;
+  link_record_t beats_sent[$];
+  longint       credit_edges[$];
 
   initial begin
     fill_valid = 0;
@@ -75,6 +88,18 @@ module l2_memory_controller (
     write_back_open = 0;
   endfunction
 
+  // Release a held fill beat to go out a number of edges from now
+  function automatic bit release_beat(line_t line, bit beat, int delay);
+    foreach (pending[i]) begin
+      if (pending[i].held && pending[i].line == line && pending[i].beat == beat) begin
+        pending[i].held = 0;
+        pending[i].due = core_edge + longint'(delay);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   // Take a fill request and schedule both beats
   function automatic void take_fill_request(longint edge_number);
     fill_beat_t entry;
@@ -91,6 +116,7 @@ module l2_memory_controller (
     end
     model.fill_request(evict_line, edge_number);
     fill_requests_seen++;
+    last_request_edge = edge_number;
     mshr_busy[evict_mshr] = 1;
     for (int beat = 0; beat < 2; beat++) begin
       entry.mshr = evict_mshr;
@@ -98,6 +124,7 @@ module l2_memory_controller (
       entry.beat = beat[0];
       entry.data = model.memory_value({evict_line, beat[0]});
       entry.due = edge_number + longint'(random_range(fill_delay_min, fill_delay_max));
+      entry.held = hold_fills;
       pending.push_back(entry);
     end
   endfunction
@@ -141,7 +168,7 @@ module l2_memory_controller (
       fill_valid = 0;
       ready.delete();
       foreach (pending[i]) begin
-        if (pending[i].due <= edge_number) begin
+        if (pending[i].due <= edge_number && !pending[i].held) begin
           ready.push_back(i);
         end
       end
@@ -154,10 +181,14 @@ module l2_memory_controller (
         fill_mshr = pending[choice].mshr;
         fill_beat = pending[choice].beat;
         fill_data = pending[choice].data;
+        beats_sent.push_back('{pending[choice].line, fill_beat, edge_number});
         pending.delete(choice);
         credits_held--;
         credits_unreturned++;
         fill_beats_sent++;
+        if (beats_sent.size() > 16) begin
+          void'(beats_sent.pop_front());
+        end
         if (fill_budget > 0) begin
           fill_budget--;
         end
@@ -176,6 +207,10 @@ module l2_memory_controller (
         end
         credits_held++;
         started = 1;
+        credit_edges.push_back(edge_number);
+        if (credit_edges.size() > 16) begin
+          void'(credit_edges.pop_front());
+        end
         if (credits_held + credits_unreturned > FILL_CREDITS) begin
           model.error($sformatf("edge %0d: fill credit beyond the %0d that the link has", edge_number, FILL_CREDITS));
         end

@@ -90,6 +90,7 @@ package l2_ref_model_pkg;
     bit            beat;
     beat_t         data;
     longint        accept_edge;
+    longint        answer_edge;
     longint        order;
     beat_t         expected_data;
     beat_t         previous_data;
@@ -477,6 +478,7 @@ package l2_ref_model_pkg;
         return;
       end
       request = outstanding[id];
+      request.answer_edge = at_edge;
       check_order(request, at_edge);
       outstanding.delete(id);
       set = set_of(request.line);

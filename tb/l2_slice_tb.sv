@@ -643,6 +643,13 @@ module l2_slice_tb;
     drain("fills and moves");
     read_hits(probes, 30);
     read_back(touched);
+
+    say("reads that meet the fill of their overflow entry");
+    send_config(1, 1, 0);
+    measure_credit_lag(make_line(1, 113));
+    lock_and_settle('{make_line(1, 112)});
+    say($sformatf("%0d overflow entries locked", model.locked_entries()));
+    overflow_read_sweep(112);
   endtask
 
   // Unlock-all under traffic
@@ -940,6 +947,340 @@ module l2_slice_tb;
     read_back(lines);
   endtask
 
+  // Protocol model sequences
+
+  int fill_credit_lag = -1;
+
+  // Wait until a core edge has passed
+  // The short delay lets the edge count of that edge settle before it is read.
+  task automatic wait_edge(longint at_edge);
+    while (core_edge < at_edge) begin
+      @(posedge core_clk);
+      #0.1;
+    end
+  endtask
+
+  // Present a request at an edge and return it once accepted
+  task automatic present_at(bit [2:0] op, line_t line, int beat, longint at_edge, output l2_request request,
+                            output longint presented);
+    longint order;
+    wait_edge(at_edge - 1);
+    presented = core_edge + 1;
+    order = model.accept_order + 1;
+    send(op, line, beat);
+    request = null;
+    while (request == null) begin
+      @(posedge core_clk);
+      #0.1;
+      foreach (model.outstanding[i]) begin
+        if (model.outstanding[i].order == order) begin
+          request = model.outstanding[i];
+        end
+      end
+    end
+  endtask
+
+  // Wait for the next fill request on the evict link
+  task automatic wait_fill_request(longint seen_before, output longint at_edge);
+    while (memory.fill_requests_seen == seen_before) begin
+      @(posedge core_clk);
+      #0.1;
+    end
+    at_edge = memory.last_request_edge;
+  endtask
+
+  // Release one held fill beat
+  task automatic release_fill_beat(line_t line, int beat, int delay);
+    if (!memory.release_beat(line, 1'(beat), delay)) begin
+      model.error($sformatf("edge %0d: beat %0d of line %h is not held by the memory controller", core_edge, beat, line));
+    end
+  endtask
+
+  // Wait for the answer to one request
+  task automatic wait_answer(l2_request request);
+    int waited;
+    waited = 0;
+    while (request.answer_edge == 0 && waited < DRAIN_CYCLES) begin
+      @(posedge core_clk);
+      #0.1;
+      waited++;
+    end
+    if (request.answer_edge == 0) begin
+      model.error($sformatf("edge %0d: %s ID %0d line %h beat %0d accepted at edge %0d is not answered", core_edge,
+                            op_name(request.op), request.id, request.line, request.beat, request.accept_edge));
+    end
+  endtask
+
+  // Find the latest edge at which a beat of a line was on the fill link
+  function automatic longint beat_sent_edge(line_t line, int beat);
+    longint sent;
+    sent = -1;
+    foreach (memory.beats_sent[i]) begin
+      if (memory.beats_sent[i].line == line && memory.beats_sent[i].beat == 1'(beat)) begin
+        sent = memory.beats_sent[i].at_edge;
+      end
+    end
+    return sent;
+  endfunction
+
+  // Find the nth fill credit after an edge, counting from 0
+  function automatic longint credit_after(longint at_edge, int count);
+    foreach (memory.credit_edges[i]) begin
+      if (memory.credit_edges[i] > at_edge) begin
+        if (count == 0) begin
+          return memory.credit_edges[i];
+        end
+        count--;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Sort a read by the edges from the first fill commit to its own L
+  function automatic int place_of(longint offset);
+    if (offset < 0) begin
+      return offset == -1 ? 1 : 0;
+    end
+    return offset == 1 ? 2 : 3;
+  endfunction
+
+  string place_names[4] = '{"well ahead", "directly ahead", "directly behind", "further behind"};
+
+  // Measure the edges from the commit of a fill operation to its credit
+  // A read that waits on a beat is answered 4 edges after the fill
+  // operation of that beat commits, so its answer dates the commit.
+  task automatic measure_credit_lag(line_t line);
+    l2_request reads[2];
+    longint presented;
+    longint request_edge;
+    longint seen;
+    longint sent;
+    longint commit;
+    int lag[2];
+
+    // Hold the fill of two reads of one line
+    memory.hold_fills = 1;
+    seen = memory.fill_requests_seen;
+    present_at(OP_READ, line, 0, core_edge + 2, reads[0], presented);
+    present_at(OP_READ, line, 1, core_edge + 1, reads[1], presented);
+    wait_fill_request(seen, request_edge);
+    memory.hold_fills = 0;
+
+    // Release the beats one at a time
+    for (int beat = 0; beat < 2; beat++) begin
+      release_fill_beat(line, beat, 1);
+      wait_answer(reads[beat]);
+      core_cycles(6);
+      sent = beat_sent_edge(line, beat);
+      commit = reads[beat].answer_edge - COMMIT_TO_ANSWER;
+      lag[beat] = int'(credit_after(sent, 0) - commit);
+      say($sformatf("beat %0d on the fill link at edge %0d, its fill operation commits at edge %0d, credit %0d edges later", beat,
+                    sent, commit, lag[beat]));
+    end
+    if (lag[0] != lag[1] || lag[0] < 1) begin
+      model.error($sformatf("fill credits follow their commits by %0d and %0d edges, so commits can't be dated", lag[0], lag[1]));
+    end
+    fill_credit_lag = lag[0];
+    drain("credit lag");
+  endtask
+
+  // Read the other beat of a missing line at a sweep of delays
+  // One beat comes back at once and the other one 40 edges later. A read
+  // that reaches L after the first fill operation has committed must not
+  // join the MSHR, because a read of a beat already written would never be
+  // answered.
+  task automatic read_join_sweep(int set, int miss_beat, int first_beat);
+    l2_request first;
+    l2_request second;
+    line_t line;
+    longint presented;
+    longint request_edge;
+    longint seen;
+    longint commit;
+    longint miss_commit;
+    longint offset;
+    int placed[4];
+    say($sformatf("read of beat %0d behind a read miss of beat %0d, beat %0d returned first", 1 - miss_beat, miss_beat,
+                  first_beat));
+    placed = '{0, 0, 0, 0};
+    for (int delay = 0; delay <= 12; delay++) begin
+
+      // Miss, then read the other beat after the delay
+      line = make_line(200 + 40 * miss_beat + 20 * first_beat + delay, set);
+      memory.hold_fills = 1;
+      seen = memory.fill_requests_seen;
+      present_at(OP_READ, line, miss_beat, core_edge + 2, first, presented);
+      fork
+        // Return the first beat at once and the other 40 edges later
+        begin
+          wait_fill_request(seen, request_edge);
+          memory.hold_fills = 0;
+          release_fill_beat(line, first_beat, 1);
+          release_fill_beat(line, 1 - first_beat, 40);
+        end
+        present_at(OP_READ, line, 1 - miss_beat, first.accept_edge + 1 + delay, second, presented);
+      join
+      drain("read join");
+      core_cycles(8);
+
+      // Date the first fill operation by its credit
+      commit = credit_after(beat_sent_edge(line, first_beat), 0) - fill_credit_lag;
+      offset = second.accept_edge + 3 - commit;
+      placed[place_of(offset)]++;
+
+      // Check the credit dating against the answer of the miss
+      miss_commit = credit_after(beat_sent_edge(line, miss_beat), 0) - fill_credit_lag;
+      if (first.answer_edge - COMMIT_TO_ANSWER != miss_commit) begin
+        model.error($sformatf("READ miss answered at edge %0d, but the credit dates the fill of its beat at edge %0d",
+                              first.answer_edge, miss_commit));
+      end
+      say($sformatf("delay %0d: first fill commits at edge %0d, READ beat %0d presented at edge %0d, accepted at edge %0d, in L at edge %0d (%s), answered at edge %0d",
+                    delay, commit, 1 - miss_beat, presented, second.accept_edge, second.accept_edge + 3,
+                    place_names[place_of(offset)], second.answer_edge));
+    end
+    say($sformatf("reads in L against the first fill: %s %0d, %s %0d, %s %0d, %s %0d", place_names[0], placed[0],
+                  place_names[1], placed[1], place_names[2], placed[2], place_names[3], placed[3]));
+
+    // Check the sweep around the commit
+    // The first fill operation of a way fill writes the tag, and the 3 empty
+    // slots behind it keep a read from reaching L directly behind it.
+    if (placed[0] == 0 || placed[1] == 0 || placed[3] == 0) begin
+      model.error($sformatf("the reads behind a miss of beat %0d did not reach L well ahead, directly ahead and behind the first fill",
+                            miss_beat));
+    end
+  endtask
+
+  // Read beat 0 behind a lock at the limit at a sweep of delays
+  task automatic lock_join_sweep(int set, int first_beat);
+    l2_request lock_request;
+    l2_request read;
+    line_t line;
+    longint presented;
+    longint request_edge;
+    longint seen;
+    longint commit;
+    longint beat_commit;
+    longint offset;
+    int placed[4];
+    say($sformatf("read of beat 0 behind a lock at the limit, beat %0d returned first", first_beat));
+    placed = '{0, 0, 0, 0};
+    for (int delay = 0; delay <= 12; delay++) begin
+
+      // Lock at the limit, then read beat 0 after the delay
+      line = make_line(40 + 20 * first_beat + delay, set);
+      memory.hold_fills = 1;
+      seen = memory.fill_requests_seen;
+      present_at(OP_LOCK, line, 0, core_edge + 2, lock_request, presented);
+      fork
+        // Return the first beat at once and the other 40 edges later
+        begin
+          wait_fill_request(seen, request_edge);
+          memory.hold_fills = 0;
+          release_fill_beat(line, first_beat, 1);
+          release_fill_beat(line, 1 - first_beat, 40);
+        end
+        present_at(OP_READ, line, 0, lock_request.accept_edge + 1 + delay, read, presented);
+      join
+      drain("read behind a lock");
+      core_cycles(8);
+      if (!model.is_locked(line) || model.place[line] != PLACE_OVERFLOW) begin
+        model.error($sformatf("LOCK of line %h did not take an overflow entry", line));
+      end
+
+      // Date the first fill operation by its credit
+      commit = credit_after(beat_sent_edge(line, first_beat), 0) - fill_credit_lag;
+      offset = read.accept_edge + 3 - commit;
+      placed[place_of(offset)]++;
+
+      // Check the credit dating against the answer of a joined read
+      beat_commit = credit_after(beat_sent_edge(line, 0), 0) - fill_credit_lag;
+      if (offset < 0 && read.answer_edge - COMMIT_TO_ANSWER != beat_commit) begin
+        model.error($sformatf("joined READ answered at edge %0d, but the credit dates the fill of beat 0 at edge %0d",
+                              read.answer_edge, beat_commit));
+      end
+      say($sformatf("delay %0d: first fill commits at edge %0d, READ presented at edge %0d, accepted at edge %0d, in L at edge %0d (%s), answered at edge %0d",
+                    delay, commit, presented, read.accept_edge, read.accept_edge + 3, place_names[place_of(offset)],
+                    read.answer_edge));
+      send_wait(OP_UNLOCK, line);
+    end
+    say($sformatf("reads in L against the first fill: %s %0d, %s %0d, %s %0d, %s %0d", place_names[0], placed[0],
+                  place_names[1], placed[1], place_names[2], placed[2], place_names[3], placed[3]));
+
+    // Check the sweep around the commit
+    if (placed[0] == 0 || placed[1] == 0 || placed[2] == 0 || placed[3] == 0) begin
+      model.error("the reads behind a lock did not reach L well ahead, directly ahead, directly behind and further behind the first fill");
+    end
+  endtask
+
+  // Read a line right behind the fill that makes its overflow entry valid
+  // The read compares the CAM in T. If it is in T or C when the entry
+  // becomes valid, it must still hit and fetch no second copy.
+  task automatic overflow_read_sweep(int set);
+    l2_request lock_request;
+    l2_request read;
+    line_t line;
+    longint presented;
+    longint request_edge;
+    longint seen;
+    longint commit;
+    string stage;
+    int in_t;
+    int in_c;
+    say("read of an overflow line presented behind the fill that makes its entry valid");
+    in_t = 0;
+    in_c = 0;
+    for (int gap = 0; gap <= 10; gap++) begin
+
+      // Lock at the limit and return both beats at once
+      line = make_line(30 + gap, set);
+      memory.hold_fills = 1;
+      seen = memory.fill_requests_seen;
+      present_at(OP_LOCK, line, 0, core_edge + 2, lock_request, presented);
+      wait_fill_request(seen, request_edge);
+      memory.hold_fills = 0;
+      release_fill_beat(line, 0, 1);
+      release_fill_beat(line, 1, 2);
+
+      // Read beat 0 the gap after the second beat
+      seen = memory.fill_requests_seen;
+      present_at(OP_READ, line, 0, request_edge + 2 + gap, read, presented);
+      drain("read behind an overflow fill");
+      core_cycles(8);
+
+      // Check the lock and date the last fill operation by its credit
+      if (!model.is_locked(line) || model.place[line] != PLACE_OVERFLOW) begin
+        model.error($sformatf("LOCK of line %h did not take an overflow entry", line));
+      end
+      commit = credit_after(beat_sent_edge(line, 0), 1) - fill_credit_lag;
+      stage = "in neither T nor C";
+      if (commit - presented == 1) begin
+        stage = "in T";
+        in_t++;
+      end
+      if (commit - presented == 2) begin
+        stage = "in C";
+        in_c++;
+      end
+      say($sformatf("gap %0d: entry valid at edge %0d, READ presented at edge %0d (%s at the commit if taken), accepted at edge %0d, answered at edge %0d",
+                    gap, commit, presented, stage, read.accept_edge, read.answer_edge));
+
+      // Check for a hit without a second copy
+      if (memory.fill_requests_seen != seen) begin
+        model.error($sformatf("READ of line %h accepted at edge %0d fetched a second copy of the line", line, read.accept_edge));
+      end
+      if (read.accept_edge >= commit && read.answer_edge - read.accept_edge != HIT_LATENCY) begin
+        model.error($sformatf("READ of line %h accepted at edge %0d after its entry became valid was answered after %0d cycles",
+                              line, read.accept_edge, read.answer_edge - read.accept_edge));
+      end
+      send_wait(OP_UNLOCK, line);
+    end
+
+    // Check that the sweep met the commit
+    if (in_t == 0 || in_c == 0) begin
+      model.error($sformatf("%0d reads were presented to be in T and %0d in C when the overflow entry became valid", in_t, in_c));
+    end
+  endtask
+
   // Same-line order, replays and back-to-back tag writes
   task automatic run_ordering();
     line_t lines[$];
@@ -1018,6 +1359,18 @@ module l2_slice_tb;
     drain("overflow reuse");
     read_hits(probes, 30);
     read_back(lines);
+
+    say("reads that meet the first fill operation of their line");
+    send_config(1, 1, 0);
+    measure_credit_lag(make_line(1, 91));
+    read_join_sweep(92, 1, 1);
+    read_join_sweep(92, 1, 0);
+    read_join_sweep(93, 0, 0);
+    read_join_sweep(93, 0, 1);
+    lock_and_settle('{make_line(1, 94)});
+    say($sformatf("%0d overflow entries locked", model.locked_entries()));
+    lock_join_sweep(94, 0);
+    lock_join_sweep(94, 1);
   endtask
 
   // Core reset alone in mid-traffic
