@@ -1,0 +1,127 @@
+# Flow through placement
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 6
+
+FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
+FLOW_PLATFORM_DIR := $(FLOW_BUILD)/platform/asap7
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/l2_slice/base
+
+# Sources
+FLOW_VERILOG_FILES ?= $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/design.json 2>/dev/null))
+
+# DFFHQx4 has no scan twin. Keep it on the command line because the
+# platform overwrites DONT_USE_CELLS in its own settings.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+FLOW_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+  WORK_HOME=$(FLOW_BUILD) \
+  FLOW_ROOT=$(FLOW_ROOT) \
+  FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
+  FLOW_VERILOG_FILES="$(FLOW_VERILOG_FILES)" \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+# Stage inputs
+FLOW_PLATFORM_INPUTS = $(FLOW_ROOT)/flow/setup_platform.sh
+FLOW_SYNTH_INPUTS = $(FLOW_VERILOG_FILES) $(FLOW_ROOT)/flow/constraints/func.sdc $(FLOW_ROOT)/flow/config.mk $(FLOW_PLATFORM_DIR)/manifest.md5
+FLOW_FLOORPLAN_INPUTS = $(FLOW_ROOT)/flow/floorplan.tcl $(FLOW_ROOT)/flow/pdn.tcl $(FLOW_ROOT)/flow/scan.tcl
+FLOW_PLACE_INPUTS = $(FLOW_ROOT)/flow/scan.tcl $(FLOW_ROOT)/flow/place_repair.tcl
+
+# Write a stage's content stamp, touching it only when the content changed
+# The recipe runs under make -n too, so a dry run shows the stages to redo.
+define flow_stamp
+	+@mkdir -p $(FLOW_STAMPS)
+	+@( echo "$(FLOW_DONT_USE) $(FLOW_VERILOG_FILES)"; cat $(2) ) | md5sum > $(FLOW_STAMPS)/$(1).new
+	+@if cmp -s $(FLOW_STAMPS)/$(1).new $(FLOW_STAMPS)/$(1).md5; then rm $(FLOW_STAMPS)/$(1).new; \
+	  else mv $(FLOW_STAMPS)/$(1).new $(FLOW_STAMPS)/$(1).md5; echo "flow: $(1) inputs changed"; fi
+endef
+
+.PHONY: flow-platform synth floorplan place flow-clean FORCE
+
+$(FLOW_STAMPS)/platform.md5: FORCE
+	$(call flow_stamp,platform,$(FLOW_PLATFORM_INPUTS))
+
+$(FLOW_STAMPS)/synth.md5: FORCE | $(FLOW_PLATFORM_DIR)/manifest.md5
+	$(call flow_stamp,synth,$(FLOW_STAMPS)/platform.md5 $(FLOW_SYNTH_INPUTS))
+
+$(FLOW_STAMPS)/floorplan.md5: $(FLOW_STAMPS)/synth.md5 FORCE
+	$(call flow_stamp,floorplan,$(FLOW_STAMPS)/synth.md5 $(FLOW_FLOORPLAN_INPUTS))
+
+$(FLOW_STAMPS)/place.md5: $(FLOW_STAMPS)/floorplan.md5 FORCE
+	$(call flow_stamp,place,$(FLOW_STAMPS)/floorplan.md5 $(FLOW_PLACE_INPUTS))
+
+# Platform copy
+$(FLOW_PLATFORM_DIR)/manifest.md5: $(FLOW_STAMPS)/platform.md5
+	FLOW_HOME=$(FLOW_HOME) $(FLOW_ROOT)/flow/setup_platform.sh $(FLOW_PLATFORM_DIR)
+
+flow-platform: $(FLOW_PLATFORM_DIR)/manifest.md5
+
+# Synthesis
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.md5
+	@test -n "$(FLOW_VERILOG_FILES)" || { echo "flow: no RTL files (design.json or FLOW_VERILOG_FILES)"; exit 1; }
+	@echo "flow: synthesis"
+	rm -f $(FLOW_RESULTS)/1_* $(FLOW_RESULTS)/clock_period.txt
+	$(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@touch $@
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+
+# Floorplan, macros, taps, grid and scan swap
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.md5 $(FLOW_RESULTS)/1_synth.odb
+	@echo "flow: floorplan"
+	$(FLOW_ORFS) do-floorplan
+	@touch $@
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+# Placement, scan stitch and repair
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.md5 $(FLOW_RESULTS)/2_floorplan.odb
+	@echo "flow: placement"
+	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
+	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $@
+
+place: $(FLOW_RESULTS)/3_place.odb
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(FLOW_STAMPS)
+
+FORCE:
+
+# Checks after placement
+FLOW_PLACED = $(FLOW_RESULTS)/3_place.odb
+FLOW_MODE_SDC = $(FLOW_ROOT)/flow/constraints/func.sdc $(FLOW_ROOT)/flow/constraints/shift.sdc
+
+.PHONY: check-no-256x256 check-floorplan check-flow check-early ci-flow flow-image flow-timing
+
+check-no-256x256:
+	$(FLOW_ROOT)/scripts/check_no_256x256.sh $(FLOW_BUILD)
+
+check-floorplan:
+	@test -f $(FLOW_PLACED) || { echo "flow: no placed database, run make place"; exit 1; }
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(FLOW_PLACED) CHECK_CONFIG=$(FLOW_ROOT)/flow/config.mk
+
+check-flow:
+	@test -f $(FLOW_PLACED) || { echo "flow: no placed database, run make place"; exit 1; }
+	$(foreach sdc,$(FLOW_MODE_SDC),$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_flow.tcl \
+	  RUN_LOG_NAME_STEM=check_flow_$(basename $(notdir $(sdc))) CHECK_ODB=$(FLOW_PLACED) CHECK_SDC=$(sdc) &&) true
+
+check-early:
+	@test -f $(FLOW_PLACED) || { echo "flow: no placed database, run make place"; exit 1; }
+	signoff run $(FLOW_ROOT)/signoff/l2_slice.toml --early $(FLOW_PLACED) --out $(FLOW_BUILD)/early
+
+flow-image:
+	@test -f $(FLOW_PLACED) || { echo "flow: no placed database, run make place"; exit 1; }
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(FLOW_PLACED) IMAGE_FILE=$(FLOW_BUILD)/placed.png \
+	  openroad -gui -no_init -exit $(FLOW_ROOT)/scripts/save_layout_image.tcl
+
+flow-timing:
+	@test -f $(FLOW_PLACED) || { echo "flow: no placed database, run make place"; exit 1; }
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/report_place_timing.tcl RUN_LOG_NAME_STEM=timing_place \
+	  REPORT_ODB=$(FLOW_PLACED) REPORT_SDC=$(FLOW_RESULTS)/3_place.sdc
+
+ci-flow: place check-no-256x256 check-floorplan check-flow check-early
