@@ -12,18 +12,20 @@ step() {
   local name="$1"
   shift
   echo "ci: step $name: $*"
+  local start=$SECONDS
   if "$@" > "build/ci/$name.log" 2>&1; then
     passed=$((passed + 1))
-    echo "ci: step $name passed"
+    echo "ci: step $name passed in $((SECONDS - start)) s"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "ci: step $name FAILED, last lines of build/ci/$name.log:"
+    echo "ci: step $name FAILED in $((SECONDS - start)) s, last lines of build/ci/$name.log:"
   fi
-  tail -n 15 "build/ci/$name.log"
+  tail -n 12 "build/ci/$name.log"
 }
 
 step function make ci-function
+step flow make ci-flow
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

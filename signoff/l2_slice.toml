@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/l2_slice/base/1_synth.v"
+synth = "build/flow/results/asap7/l2_slice/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/l2_slice/base/6_final.odb"
 gds = "build/flow/results/asap7/l2_slice/base/6_final.gds"
 
@@ -38,7 +38,14 @@ model = ["models/fakeram7_64x256.sv"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n", "bus_rst_n"]
+modes = ["func"]
 reason = "each reset pin is asynchronous and enters a two-flop synchronizer of its own clock, on both edges"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "bus_rst_n"]
+modes = ["shift"]
+reason = "in shift the synchronizer flip-flops are chain stages fed through their scan inputs, and the tester holds both reset pins inactive"
 
 # Scan
 [[inserted]]
