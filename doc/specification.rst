@@ -89,7 +89,7 @@ kinds.
      - 1
      - 33.25 x 46.8
      - 1,556
-     - Row = {entry, beat}. 32 entries use all 64 rows.
+     - Row = {entry, beat}. The 16 entries use rows 0 to 31.
    * - overflow tags
      - flip-flops
      -
@@ -496,15 +496,15 @@ Scan and clock gating
 
 Each register bank has an integrated clock gate (``ICGx1_ASAP7_75t_R``
 behind the ``l2_clock_gate`` wrapper) with ``scan_en`` on its test enable.
-The RTL has 155 of them. The flow inserts scan and stitches 8 chains, and
-the 9,443 flip-flops of the RTL on ``core_clk`` (see Sizes) are spread over
+The flow inserts scan and stitches 8 chains, and
+the 8,835 flip-flops of the RTL on ``core_clk`` (see Sizes) are spread over
 chains 0 to 6.
 
 =======  ========  ================  ===============
 Chain    Clock     Flip-flops        Pins
 =======  ========  ================  ===============
-0 to 6   core_clk  about 1,350 each  south
-7        bus_clk   1,056             west in, east out
+0 to 6   core_clk  about 1,262 each  south
+7        bus_clk   1,058             west in, east out
 =======  ========  ================  ===============
 
 No chain mixes clocks, so none needs a lockup latch, and no chain ends on
@@ -705,9 +705,9 @@ Sizes
 The estimate is about 45,000 placed cells, which take about 6,100 um2,
 against about 50,000 planned for the slice.
 
-The RTL has 10,501 flip-flops at an ``OVERFLOW_DEPTH`` of 32, counted by
+The RTL has 9,893 flip-flops at an ``OVERFLOW_DEPTH`` of 16, counted by
 Yosys after ``proc``, before synthesis. The table gives them by module.
-The total is about 800 above the plan. The MSHRs and the two links hold
+The total is about 200 above the plan. The MSHRs and the two links hold
 4,035 of them against 3,200 planned, mostly in the evict queue and the
 registered outputs of the evict link.
 
@@ -734,8 +734,8 @@ registered outputs of the evict link.
      - limit, enable, sweep count, scrub request
      - 22
    * - ``l2_overflow_cam``
-     - 32 entries
-     - 1,216
+     - 16 entries of 38 flip-flops
+     - 608
    * - ``l2_mshr``
      - 4 MSHRs, write-back slot flags
      - 310
@@ -756,14 +756,15 @@ registered outputs of the evict link.
      - 4
    * - total
      -
-     - 10,501
+     - 9,893
 
-``OVERFLOW_DEPTH`` sets the number of overflow entries, from 16 to 32. It
-moves area the most, about 2,500 cells over its range, and the estimate
-stays below 50,000 even at 32 entries, so the depth is planned at 32. The
-first synthesis counts the cells, the depth is then set within its range to
-come nearest 50,000, and the planned size is corrected to what that gives.
-No logic is added to reach a size. The count is recorded in the run records
+``OVERFLOW_DEPTH`` sets the number of overflow entries, from 16 to 32, and
+it moves area the most. The plan's estimate stayed below 50,000 cells even
+at 32 entries, but the first synthesis counted more. At 32 entries it gave
+47,683 cells and the placed design 52,959 standard cells. At 16 entries
+synthesis gives 44,682 cells, 3,001 fewer, which puts the placed design
+nearest the planned 50,000, so the depth is set to 16. No logic is added to
+reach a size. The count is recorded in the run records
 under ``runs/``. If you change the depth, change it in the Slice interface
 (section Locks) as well, because the bench fills the overflow buffer.
 

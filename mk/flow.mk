@@ -118,6 +118,8 @@ flow-image:
 	@test -f $(FLOW_PLACED) || { echo "flow: no placed database, run make place"; exit 1; }
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(FLOW_PLACED) IMAGE_FILE=$(FLOW_BUILD)/placed.png \
 	  openroad -gui -no_init -exit $(FLOW_ROOT)/scripts/save_layout_image.tcl
+	@test -x /usr/bin/convert || { echo "flow: ImageMagick is missing (apt-get install imagemagick)"; exit 1; }
+	/usr/bin/convert $(FLOW_BUILD)/placed.png -resize 360x -colors 64 $(FLOW_BUILD)/placed_small.png
 
 flow-timing:
 	@test -f $(FLOW_PLACED) || { echo "flow: no placed database, run make place"; exit 1; }

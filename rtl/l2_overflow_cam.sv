@@ -1,7 +1,7 @@
 // Overflow buffer tag CAM
 
 module l2_overflow_cam #(
-  parameter int OVERFLOW_DEPTH = 32
+  parameter int OVERFLOW_DEPTH = 16
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -3,7 +3,7 @@
 module l2_slice
   import l2_pkg::*;
 #(
-  parameter int OVERFLOW_DEPTH = 32
+  parameter int OVERFLOW_DEPTH = 16
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -10,4 +10,8 @@ gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / 1000.0}}]
-save_image -area $area -width 900 $::env(IMAGE_FILE)
+set width 900
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -area $area -width $width $::env(IMAGE_FILE)

@@ -8,7 +8,7 @@ module l2_slice_tb;
   import l2_ref_model_pkg::*;
   import l2_tb_pkg::*;
 
-  localparam int OVERFLOW_ENTRIES = 32;
+  localparam int OVERFLOW_ENTRIES = 16;
   localparam int RESET_CYCLES = 8;
   localparam int WATCHDOG_CYCLES = 60000;
   localparam int DRAIN_CYCLES = 6000;
@@ -401,6 +401,25 @@ module l2_slice_tb;
     end
   endtask
 
+  task automatic check_in_overflow(line_t lines[$], string what);
+    foreach (lines[i]) begin
+      if (!model.is_locked(lines[i]) || model.place[lines[i]] != PLACE_OVERFLOW) begin
+        model.error($sformatf("bench: line %h is not locked in the overflow buffer %s", lines[i], what));
+      end
+    end
+  endtask
+
+  // Count the refused locks of a section
+  task automatic check_refusals(int refused_before, int expected, string what);
+    int refused;
+    refused = model.status_count[STATUS_LOCK_REFUSED] - refused_before;
+    say($sformatf("%0d locks refused %s, %0d of %0d overflow entries locked", refused, what, model.locked_entries(),
+                  OVERFLOW_ENTRIES));
+    if (refused != expected) begin
+      model.error($sformatf("bench: %0d locks refused %s, not %0d", refused, what, expected));
+    end
+  endtask
+
   // Sustained hit stream
   task automatic run_workload();
     line_t lines[$];
@@ -525,6 +544,10 @@ module l2_slice_tb;
     line_t touched[$];
     line_t overflow[$];
     line_t line;
+    int last_overflow_set;
+    int refused_before;
+    int write_backs_before;
+    int above_limit;
     settle_probes();
 
     say("limit 1, overflow enabled: lock, relock, unlock and lock again");
@@ -541,43 +564,70 @@ module l2_slice_tb;
     add_lines(touched, 1, 3, 60, 1);
     drain("limit 1");
 
-    say("fill the overflow buffer until locks are refused");
-    for (int s = 70; s < 106; s++) begin
+    // Fill the overflow buffer from set 70 up
+    // Line 1 of each set is locked in its way first, so that line 2 is the
+    // one that goes to the overflow buffer whatever the commit order. Set 60
+    // holds two entries, so sets 70 to last_overflow_set take the rest and
+    // the six sets above are refused.
+    say($sformatf("fill the %0d overflow entries until locks are refused", OVERFLOW_ENTRIES));
+    last_overflow_set = 67 + OVERFLOW_ENTRIES;
+    for (int s = 70; s <= last_overflow_set + 6; s++) begin
       send(OP_LOCK, make_line(1, s));
-      send(OP_LOCK, make_line(2, s));
       touched.push_back(make_line(1, s));
       touched.push_back(make_line(2, s));
     end
+    drain("way locks");
+    for (int s = 70; s <= last_overflow_set; s++) send(OP_LOCK, make_line(2, s));
     drain("filling the overflow buffer");
     if (model.locked_entries() != OVERFLOW_ENTRIES) begin
       model.error($sformatf("bench: %0d overflow entries locked, not all", model.locked_entries()));
     end
+    refused_before = model.status_count[STATUS_LOCK_REFUSED];
+    for (int s = last_overflow_set + 1; s <= last_overflow_set + 6; s++) send(OP_LOCK, make_line(2, s));
+    drain("locks into a full buffer");
+    check_refusals(refused_before, 6, "with the overflow buffer full");
 
     say("unlock two overflow lines, one dirty, and reuse their entries");
+    refused_before = model.status_count[STATUS_LOCK_REFUSED];
+    write_backs_before = model.write_backs;
     send(OP_WRITE, make_line(2, 70), 0, random_beat());
     send(OP_UNLOCK, make_line(2, 70));
     send(OP_UNLOCK, make_line(2, 71));
-    send(OP_LOCK, make_line(2, 104));
-    send(OP_LOCK, make_line(2, 105));
+    send(OP_LOCK, make_line(2, last_overflow_set + 5));
+    send(OP_LOCK, make_line(2, last_overflow_set + 6));
     send(OP_READ, make_line(2, 70), 0);
     send(OP_READ, make_line(2, 71), 1);
     send(OP_LOCK, make_line(2, 70));
     drain("reusing entries");
+    check_in_overflow('{make_line(2, last_overflow_set + 5), make_line(2, last_overflow_set + 6)}, "after reusing entries");
+    check_refusals(refused_before, 1, "after reusing entries");
+    say($sformatf("%0d write-back beats from the reused entries", model.write_backs - write_backs_before));
+    if (model.write_backs - write_backs_before < 2) begin
+      model.error("bench: the reused dirty overflow entry was not written back");
+    end
 
+    // Disable the overflow buffer
+    // The second lock of line 3 in set 80 finds the entry of set 72 unlocked,
+    // so only the disabled buffer refuses it.
     say("overflow disabled: refused locks, entries still hit and relock");
+    refused_before = model.status_count[STATUS_LOCK_REFUSED];
     send_config(0, 0, 0);
     send(OP_LOCK, make_line(3, 80));
     for (int s = 72; s < 80; s++) overflow.push_back(make_line(2, s));
     lock_and_settle(overflow);
     read_hits(overflow, 40);
-    send(OP_UNLOCK, make_line(2, 72));
+    send_wait(OP_UNLOCK, make_line(2, 72));
+    send(OP_LOCK, make_line(3, 80));
     send(OP_LOCK, make_line(2, 72));
     read_hits(probes, 10);
     drain("overflow disabled");
+    check_in_overflow(overflow, "with the overflow buffer disabled");
+    check_refusals(refused_before, 2, "with the overflow buffer disabled");
 
     say("limit 7: seven ways locked, the eighth way serves misses");
+    refused_before = model.status_count[STATUS_LOCK_REFUSED];
     send_config(7, 1, 0);
-    for (int s = 80; s < 90; s++) send(OP_UNLOCK, make_line(2, s));
+    for (int s = 72; s <= last_overflow_set; s++) send(OP_UNLOCK, make_line(2, s));
     for (int t = 1; t <= 7; t++) send(OP_LOCK, make_line(t, 61));
     send(OP_LOCK, make_line(8, 61));
     send(OP_UNLOCK, make_line(8, 61));
@@ -612,9 +662,22 @@ module l2_slice_tb;
     add_lines(touched, 10, 3, 61, 1);
     drain("lowered limit");
 
+    // Count the locks taken above the lowered limit
+    // Only one of the three can find the count below the limit, whatever
+    // order they commit in.
+    above_limit = 0;
+    for (int t = 10; t <= 12; t++) begin
+      if (model.is_locked(make_line(t, 61)) && model.place[make_line(t, 61)] == PLACE_OVERFLOW) begin
+        above_limit++;
+      end
+    end
+    say($sformatf("%0d of 3 locks above the lowered limit in the overflow buffer", above_limit));
+    if (above_limit < 2) begin
+      model.error("bench: the locks above the lowered limit did not go to the overflow buffer");
+    end
+
     say("writes and misses to a set while a line moves to the overflow buffer");
     send_config(1, 1, 0);
-    for (int s = 90; s < 100; s++) send(OP_UNLOCK, make_line(2, s));
     lock_and_settle('{make_line(1, 63)});
     send_wait(OP_WRITE, make_line(2, 63), 0, random_beat());
     send(OP_LOCK, make_line(2, 63));
@@ -627,6 +690,7 @@ module l2_slice_tb;
     send(OP_READ, make_line(2, 63), 0);
     add_lines(touched, 1, 5, 63, 1);
     drain("move");
+    check_in_overflow('{make_line(2, 63)}, "after its move");
 
     say("fills and moves in one set");
     send(OP_READ, make_line(1, 64), 0);
@@ -641,6 +705,8 @@ module l2_slice_tb;
     send(OP_READ, make_line(1, 64), 1);
     add_lines(touched, 1, 9, 64, 1);
     drain("fills and moves");
+    check_in_overflow('{make_line(1, 64), make_line(2, 64), make_line(6, 64)}, "after fills and moves");
+    check_refusals(refused_before, 0, "since limit 7");
     read_hits(probes, 30);
     read_back(touched);
 
@@ -1163,6 +1229,9 @@ module l2_slice_tb;
     longint offset;
     int placed[4];
     say($sformatf("read of beat 0 behind a lock at the limit, beat %0d returned first", first_beat));
+    if (!entry_available("a lock at the limit")) begin
+      return;
+    end
     placed = '{0, 0, 0, 0};
     for (int delay = 0; delay <= 12; delay++) begin
 
@@ -1212,6 +1281,16 @@ module l2_slice_tb;
     end
   endtask
 
+  // Check that a lock above the limit can take an overflow entry
+  // A refused lock requests no fill, and the sweeps would wait for it forever.
+  function automatic bit entry_available(string what);
+    if (model.overflow_enable && model.locked_entries() < OVERFLOW_ENTRIES) begin
+      return 1;
+    end
+    model.error($sformatf("bench: no overflow entry is available for %s", what));
+    return 0;
+  endfunction
+
   // Read a line right behind the fill that makes its overflow entry valid
   // The read compares the CAM in T. If it is in T or C when the entry
   // becomes valid, it must still hit and fetch no second copy.
@@ -1227,6 +1306,9 @@ module l2_slice_tb;
     int in_t;
     int in_c;
     say("read of an overflow line presented behind the fill that makes its entry valid");
+    if (!entry_available("an overflow fill")) begin
+      return;
+    end
     in_t = 0;
     in_c = 0;
     for (int gap = 0; gap <= 10; gap++) begin
@@ -1285,6 +1367,8 @@ module l2_slice_tb;
   task automatic run_ordering();
     line_t lines[$];
     line_t line;
+    int refused_before;
+    int write_backs_before;
     settle_probes();
 
     say("same-line sequences on missing and present lines");
@@ -1340,13 +1424,28 @@ module l2_slice_tb;
 
     say("back-to-back overflow writes");
     send_config(1, 1, 0);
+    for (int s = 0; s < 6; s++) send(OP_LOCK, make_line(1, 85 + s));
+    send(OP_LOCK, make_line(1, 95));
+    drain("way locks");
+
+    // Lock the other lines into the overflow buffer
+    // Three entries stay invalid. The twelve locks below share them with the
+    // six dirty entries that the loop unlocks, so three locks are refused
+    // and the others relock or reuse the unlocked entries.
     for (int s = 0; s < 6; s++) begin
-      send(OP_LOCK, make_line(1, 85 + s));
       send(OP_LOCK, make_line(2, 85 + s));
       send(OP_LOCK, make_line(3, 85 + s));
       add_lines(lines, 1, 3, 85 + s, 1);
     end
+    for (int t = 2; t <= OVERFLOW_ENTRIES - 14; t++) send(OP_LOCK, make_line(t, 95));
+    add_lines(lines, 1, OVERFLOW_ENTRIES - 14, 95, 1);
     drain("overflow locks");
+    say($sformatf("%0d of %0d overflow entries locked", model.locked_entries(), OVERFLOW_ENTRIES));
+    if (model.locked_entries() != OVERFLOW_ENTRIES - 3) begin
+      model.error($sformatf("bench: %0d overflow entries locked, not %0d", model.locked_entries(), OVERFLOW_ENTRIES - 3));
+    end
+    refused_before = model.status_count[STATUS_LOCK_REFUSED];
+    write_backs_before = model.write_backs;
     for (int s = 0; s < 6; s++) begin
       send(OP_WRITE, make_line(2, 85 + s), 0, random_beat());
       send(OP_UNLOCK, make_line(2, 85 + s));
@@ -1357,8 +1456,15 @@ module l2_slice_tb;
       lines.push_back(make_line(4, 85 + s));
     end
     drain("overflow reuse");
+    check_refusals(refused_before, 3, "in the overflow reuse");
+    say($sformatf("%0d write-back beats from the reused entries", model.write_backs - write_backs_before));
+    if (model.write_backs - write_backs_before < 2) begin
+      model.error("bench: no dirty overflow entry was reused");
+    end
     read_hits(probes, 30);
     read_back(lines);
+    for (int t = 2; t <= OVERFLOW_ENTRIES - 14; t++) send(OP_UNLOCK, make_line(t, 95));
+    drain("unlocking the spare lines");
 
     say("reads that meet the first fill operation of their line");
     send_config(1, 1, 0);
