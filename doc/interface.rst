@@ -411,7 +411,7 @@ Each set has a lock count, the number of its ways that are locked. A lock
 only sets the lock bit of a way while the count is below the limit. Because
 the limit is at most 7, each set keeps at least one unlocked way for
 ordinary traffic. Lines beyond the limit go to the overflow buffer, which is
-fully associative, holds 32 lines and is searched beside the tags.
+fully associative, holds 16 lines and is searched beside the tags.
 
 .. list-table:: LOCK outcomes
    :header-rows: 1
@@ -793,9 +793,12 @@ Bus reset
 ~~~~~~~~~
 
 The pass-through has two register stages, so ``pt_out`` at edge k carries
-what ``pt_in`` held at edge k-2. In reset both stages hold the sideband
-(bits 527:512) at zero, which the packet buffer reads as idle. The data bits
-have no reset and keep moving, with no meaning while the sideband is idle.
+the beat that ``pt_in`` held at edge k-2. A beat is idle when its sideband
+(bits 527:512) is zero. The stages load data bits only for non-idle beats,
+so while the sideband of ``pt_out`` is idle its data bits hold the last
+non-idle beat that ``pt_out`` carried and do not toggle. After a bus reset
+they are undefined until the first non-idle beat. In reset both stages hold the sideband at zero, which the packet
+buffer reads as idle, and the data bits have no reset.
 
 .. list-table:: Bus reset (edges after ``bus_rst_n`` changes)
    :header-rows: 1

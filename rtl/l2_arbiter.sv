@@ -54,6 +54,8 @@ module l2_arbiter
   logic       scrub_take;
   logic       plan_next;
   logic       writer;
+  logic       ready_next;
+  logic       control_load;
   logic [1:0] gap;
   operation_t plan_op_next;
   logic       control_clk;
@@ -126,9 +128,16 @@ module l2_arbiter
   // A tag writer, or a fill that makes an overflow entry valid, is followed
   // by three empty slots. The tag row is written in the D cycle, so no
   // operation behind holds a row copy or CAM result older than the write.
+  assign ready_next = init_done && !sweep_active && !hold && gap == 2'd0 && !plan_next && window_room;
+
+  // Clock the bank only when it can change
+  // With no plan, no gap and no scrub outcome, only req_ready can move, and
+  // it is compared with its next value. A scrub is taken only with a plan.
+  assign control_load = rst || plan_next || plan_valid || gap != 2'd0 || scrub_outcome || ready_next != req_ready;
+
   l2_clock_gate u_control_gate (
     .clk       (clk),
-    .enable    (1'b1),
+    .enable    (control_load),
     .scan_en   (scan_en),
     .gated_clk (control_clk)
   );
@@ -140,7 +149,7 @@ module l2_arbiter
       gap <= '0;
       scrub_busy <= 1'b0;
     end else begin
-      req_ready <= init_done && !sweep_active && !hold && gap == 2'd0 && !plan_next && window_room;
+      req_ready <= ready_next;
       plan_valid <= plan_next;
       if (plan_next && writer) begin
         gap <= 2'd3;

@@ -16,10 +16,19 @@ module l2_passthrough (
   logic [15:0]  stage2_side;
   logic         stage1_side_clk;
   logic         stage2_side_clk;
+  logic         in_busy;
+  logic         stage1_busy;
+  logic         stage2_busy;
+
+  // Find the non-idle beats
+  // pt_in arrives late in the cycle, so its OR feeds the clock gates
+  // directly and nothing else sits on that path.
+  assign in_busy = |pt_in[527:512];
+  assign stage1_busy = |stage1_side;
+  assign stage2_busy = |stage2_side;
 
   // Split the data bits into lanes of 128
-  // Every edge carries a beat, so the gates stay open. They serve scan and
-  // split the clock load along the west and east strips.
+  // A lane loads only a non-idle beat and holds while the bus is idle.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic                 stage1_clk;
     logic                 stage2_clk;
@@ -28,14 +37,14 @@ module l2_passthrough (
 
     l2_clock_gate u_stage1_gate (
       .clk       (clk),
-      .enable    (1'b1),
+      .enable    (in_busy),
       .scan_en   (scan_en),
       .gated_clk (stage1_clk)
     );
 
     l2_clock_gate u_stage2_gate (
       .clk       (clk),
-      .enable    (1'b1),
+      .enable    (stage1_busy),
       .scan_en   (scan_en),
       .gated_clk (stage2_clk)
     );
@@ -53,16 +62,18 @@ module l2_passthrough (
   end
 
   // Gate the sideband
+  // A stage loads while its input or its own value is non-idle, so the idle
+  // beat that follows a packet still clears it.
   l2_clock_gate u_stage1_side_gate (
     .clk       (clk),
-    .enable    (1'b1),
+    .enable    (rst || in_busy || stage1_busy),
     .scan_en   (scan_en),
     .gated_clk (stage1_side_clk)
   );
 
   l2_clock_gate u_stage2_side_gate (
     .clk       (clk),
-    .enable    (1'b1),
+    .enable    (rst || stage1_busy || stage2_busy),
     .scan_en   (scan_en),
     .gated_clk (stage2_side_clk)
   );
