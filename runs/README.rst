@@ -1,0 +1,32 @@
+Run records
+===========
+
+Each run that decided something has a folder here with a short record and
+the layout picture. Timing is at the slow corner (SS, 0.63 V, 100 C, 5% OCV)
+with the specification's uncertainties. Before the clock tree the clocks are
+ideal and the parasitics are placement estimates, and hold is not judged.
+Every figure rests on the typical-only SRAM views and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - core_clk WNS / TNS
+     - bus_clk WNS
+     - Hold
+     - Overflow
+     - DRC
+     - Placed cells
+     - Cell area (um2)
+   * - `01-placement-depth32 <01-placement-depth32/record.rst>`_
+     - ``06890b1``
+     - placement repair
+     - -6.6 ps / -66.5 ps
+     - +55.9 ps
+     - not judged
+     - 0 (global route estimate)
+     - not run
+     - 52,959
+     - 8,111
