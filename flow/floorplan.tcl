@@ -132,7 +132,9 @@ place_macro -macro_name [$overflow getName] -location [list $overflow_x $overflo
 set tag_macros [sorted_macros fakeram7_128x64]
 set tag_width 16.72
 set tag_height 21.6
-set tier_gap 6.0
+# Stack the tiers with their halos touching. A sliver of rows between them
+# leaves stubs of M7 straps that can miss every M8 strap of their net.
+set tier_gap [expr {2 * $halo}]
 set band_middle [expr {($core_y0 + $south_row_y - 2 * $halo) / 2.0}]
 set tag_center [expr {($core_x0 + $edge_strip + $overflow_x - 2 * $halo) / 2.0}]
 for {set index 0} {$index < [llength $tag_macros]} {incr index} {
