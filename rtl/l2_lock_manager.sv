@@ -197,6 +197,7 @@ module l2_lock_manager
   logic [1:0]  fill_pair;
   logic        fill_partner;
   logic [55:0] fill_row;
+  logic [27:0] fill_field;
   logic [7:0]  drop_ways;
   logic [7:0]  lost_ways;
   logic [1:0]  lost_locks;
@@ -519,10 +520,15 @@ module l2_lock_manager
     if (l_uncorrectable[fill_pair]) begin
       fill_row = repair_row;
     end
-    if (l_op.mshr_kind == MSHR_WAY) begin
-      fill_row[l_op.way[0] * 28 +: 28] = {1'b1, l_op.line[33:7]};
+
+    // Write the way's half with fixed selects
+    // An indexed part-select here reaches the Yosys netlist as a shift with a
+    // negative offset, which Verilator evaluates wrongly in that view.
+    fill_field = l_op.mshr_kind == MSHR_WAY ? {1'b1, l_op.line[33:7]} : 28'd0;
+    if (l_op.way[0]) begin
+      fill_row[55:28] = fill_field;
     end else begin
-      fill_row[l_op.way[0] * 28 +: 28] = '0;
+      fill_row[27:0] = fill_field;
     end
   end
 

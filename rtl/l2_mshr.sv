@@ -298,7 +298,13 @@ module l2_mshr (
     repair_row = '0;
     for (int i = 0; i < 4; i++) begin
       if (busy[i] && kind[i] != l2_pkg::MSHR_OVERFLOW && line[i][6:0] == repair_set && way[i][2:1] == repair_pair) begin
-        repair_row[way[i][0] * 28 +: 28] = {1'b1, line[i][33:7]};
+        // Keep to fixed selects, because Verilator misreads an indexed
+        // part-select write in the Yosys netlist.
+        if (way[i][0]) begin
+          repair_row[55:28] = {1'b1, line[i][33:7]};
+        end else begin
+          repair_row[27:0] = {1'b1, line[i][33:7]};
+        end
       end
     end
   end
