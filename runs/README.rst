@@ -30,3 +30,13 @@ Every figure rests on the typical-only SRAM views and is an estimate.
      - not run
      - 52,959
      - 8,111
+   * - `02-placement-depth16 <02-placement-depth16/record.rst>`_
+     - ``fd37e8d``
+     - placement repair
+     - -1.7 ps / -1.7 ps
+     - +29.0 ps
+     - not judged
+     - not run
+     - not run
+     - 50,289
+     - 7,615
