@@ -127,3 +127,38 @@ flow-timing:
 	  REPORT_ODB=$(FLOW_PLACED) REPORT_SDC=$(FLOW_RESULTS)/3_place.sdc
 
 ci-flow: place check-no-256x256 check-floorplan check-flow check-early
+
+# Failure cases of the flow's own checks
+# Each check must fail on its bad input in tests/cases, or this target fails.
+FLOW_CASES = $(FLOW_ROOT)/tests/cases
+FLOW_CASE_LOGS = $(FLOW_BUILD)/cases
+
+.PHONY: check-cases
+
+check-cases:
+	@test -f $(FLOW_PLACED) || { echo "flow: no placed database, run make place"; exit 1; }
+	@mkdir -p $(FLOW_CASE_LOGS)
+	@echo "flow: case withdrawn macro"
+	@! $(FLOW_ROOT)/scripts/check_no_256x256.sh $(FLOW_CASES)/flow_withdrawn_macro > $(FLOW_CASE_LOGS)/withdrawn_macro.log 2>&1
+	@grep -q "FAIL" $(FLOW_CASE_LOGS)/withdrawn_macro.log
+	@echo "flow: case unmatched constraint"
+	@! $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=case_unmatched CHECK_ODB=$(FLOW_PLACED) \
+	  CHECK_SDC="$(FLOW_ROOT)/flow/constraints/func.sdc $(FLOW_CASES)/flow_unmatched.sdc" > $(FLOW_CASE_LOGS)/unmatched.log 2>&1
+	@grep -q "check_flow: FAIL" $(FLOW_CASE_LOGS)/unmatched.log
+	@echo "flow: case unconstrained endpoints"
+	@! $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=case_unconstrained CHECK_ODB=$(FLOW_PLACED) \
+	  CHECK_SDC=$(FLOW_CASES)/flow_unconstrained.sdc > $(FLOW_CASE_LOGS)/unconstrained.log 2>&1
+	@grep -q "check_flow: FAIL" $(FLOW_CASE_LOGS)/unconstrained.log
+	@echo "flow: case illegal macro"
+	@! $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=case_illegal_macro CHECK_ODB=$(FLOW_PLACED) \
+	  CHECK_SDC=$(FLOW_ROOT)/flow/constraints/func.sdc CHECK_PATCH=$(FLOW_CASES)/flow_illegal_macro.tcl > $(FLOW_CASE_LOGS)/illegal_macro.log 2>&1
+	@grep -q "check_flow: FAIL" $(FLOW_CASE_LOGS)/illegal_macro.log
+	@echo "flow: case unconnected supply"
+	@! $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=case_unconnected_supply CHECK_ODB=$(FLOW_PLACED) \
+	  CHECK_SDC=$(FLOW_ROOT)/flow/constraints/func.sdc CHECK_PATCH=$(FLOW_CASES)/flow_unconnected_supply.tcl > $(FLOW_CASE_LOGS)/unconnected_supply.log 2>&1
+	@grep -q "check_flow: FAIL" $(FLOW_CASE_LOGS)/unconnected_supply.log
+	@echo "flow: case bad floorplan"
+	@! $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=case_bad_floorplan CHECK_ODB=$(FLOW_PLACED) \
+	  CHECK_CONFIG=$(FLOW_ROOT)/flow/config.mk CHECK_PATCH=$(FLOW_CASES)/flow_bad_floorplan.tcl > $(FLOW_CASE_LOGS)/bad_floorplan.log 2>&1
+	@grep -q "check_floorplan: FAIL" $(FLOW_CASE_LOGS)/bad_floorplan.log
+	@echo "flow: every check failed on its bad input"

@@ -53,6 +53,7 @@ be a link to a cache folder.
 | `make model` | the two Murphi protocol models, outside CI (about 3 minutes) |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage; a stage is redone only when the content of its inputs changed |
 | `make check-floorplan check-flow check-no-256x256 check-early` | the flow's own checks on the placed design |
+| `make check-cases` | runs each of those checks on its bad input in `tests/cases` and fails unless every one fails (about 8 minutes, outside CI) |
 | `make flow-timing`, `make flow-image` | slow-corner timing report and the layout picture of the placed design |
 
 ## Layout of the repository
