@@ -832,8 +832,10 @@ Testbench
 The self-checking testbench in ``tb/`` drives the request port and a memory
 controller model on both links, and it checks each response and each link
 transfer against a SystemVerilog reference model written from this
-specification and the Slice interface. A checker compares the pass-through
-with its input two ``bus_clk`` edges earlier. Tag errors are injected
+specification and the Slice interface. A checker compares each non-idle beat of the
+pass-through with its input two ``bus_clk`` edges earlier, and checks that
+the data bits hold the last non-idle beat while the sideband is idle. About
+one beat in four is idle. Tag errors are injected
 through the tag macro model. The bench gives a read the hit latency only
 where no rule can delay it. Its line must be locked, with a second LOCK of
 the line already answered, no CONFIG may be waiting, its set must have no
