@@ -483,6 +483,7 @@ module l2_slice_tb;
     line_t whole[$];
     line_t victims[$];
     line_t extra[$];
+    line_t neighbours[$];
     line_t line;
     settle_probes();
 
@@ -521,6 +522,16 @@ module l2_slice_tb;
       drain("victim round");
     end
     read_back(victims);
+
+    // Fill every way of sets 33 and 37
+    // The two sets differ only in index bit 2, so a tag row that answers to
+    // the wrong set shows as a lost dirty line.
+    say("dirty lines in all eight ways of two sets that differ in index bit 2");
+    add_lines(neighbours, 60, 8, 33, 1);
+    add_lines(neighbours, 70, 8, 37, 1);
+    foreach (neighbours[i]) write_line(neighbours[i]);
+    read_back(neighbours);
+    read_back(neighbours);
 
     say("more misses than MSHRs, fills arriving behind replays");
     fill_delay_min = 2;
@@ -945,7 +956,92 @@ module l2_slice_tb;
     send(OP_READ, make_line(2, 102), 1);
     read_hits(probes, 20);
     drain("after the repaired row");
+
+    // Flip tag bit 10 of way 6 and check bits 4 and 5 of its row
+    // Their columns add up to the one column that no bit uses, so the odd
+    // error names no bit and must count as uncorrectable.
+    say("triple error whose syndrome names no bit, in the row of ways 6 and 7");
+    pair.delete();
+    for (int t = 1; t <= 8; t++) begin
+      send_wait(OP_WRITE, make_line(t, 105), 0, random_beat());
+      pair.push_back(make_line(t, 105));
+    end
+    read_back(pair);
+    core_cycles(20);
+    inject_tag_fault(number + 3, 105, 64'h3000_0000_0000_0400);
+    model.add_fault(105, '{pair[6], pair[7]}, 1, 1);
+    until_served(OP_READ, make_line(9, 105), 0);
+    say($sformatf("set 105 served again, count %0d", model.lock_count[105]));
+    read_back(pair);
+
+    say("double error in the row of a way that waits for its last fill beat");
+    pending_row_error(number);
     read_back(lines);
+  endtask
+
+  // Corrupt a row while a fill of one of its ways has written the tag
+  // The scrub rebuilds the tag of the pending way from its MSHR, so the line
+  // must still hit once its last beat arrives. The line takes way 2 and the
+  // last MSHR, behind three held read misses.
+  task automatic pending_row_error(int number);
+    line_t kept;
+    line_t waiting[$];
+    longint seen;
+    longint requests_before;
+    int errors_before;
+    kept = make_line(3, 104);
+    lock_and_settle('{make_line(1, 104), make_line(2, 104)});
+    write_line(make_line(1, 104));
+    drain("dirty locked line");
+
+    // Hold three read misses and a write miss, then let one beat through
+    memory.hold_fills = 1;
+    seen = memory.fill_requests_seen;
+    add_lines(waiting, 1, 3, 106, 1);
+    foreach (waiting[i]) send(OP_READ, waiting[i], 0);
+    while (memory.fill_requests_seen != seen + 3) @(posedge core_clk);
+    send(OP_WRITE, kept, 1, random_beat());
+    while (memory.fill_requests_seen != seen + 4) @(posedge core_clk);
+    memory.hold_fills = 0;
+    release_fill_beat(kept, 0, 1);
+    core_cycles(30);
+
+    // Break the row of ways 2 and 3 and send reads of both beats to the set
+    // Every MSHR is busy, so a read answered TAG_ERROR that also took a
+    // waiter slot would be answered again by a fill.
+    inject_tag_fault(number + 1, 104, 64'h0000_0100_0000_0001);
+    model.add_fault(104, '{}, 1, 1);
+    errors_before = model.status_count[STATUS_TAG_ERROR];
+    for (int t = 4; t <= 7; t++) send(OP_READ, make_line(t, 104), t % 2);
+
+    // Keep hits flowing, since a scrub takes its slot behind a request
+    for (int i = 0; i < 10; i++) begin
+      read_hits(probes, 2);
+      core_cycles(10);
+    end
+    say($sformatf("%0d reads to set 104 answered TAG_ERROR while every MSHR waits",
+                  model.status_count[STATUS_TAG_ERROR] - errors_before));
+    if (model.status_count[STATUS_TAG_ERROR] == errors_before) begin
+      model.error("no request to set 104 answered TAG_ERROR after the double error");
+    end
+
+    // Finish the fills and read the kept line back
+    release_fill_beat(kept, 1, 1);
+    foreach (waiting[i]) begin
+      release_fill_beat(waiting[i], 0, 1);
+      release_fill_beat(waiting[i], 1, 2);
+    end
+    drain("held fills");
+    requests_before = memory.fill_requests_seen;
+    send(OP_READ, kept, 0);
+    send(OP_READ, kept, 1);
+    drain("kept line");
+    say($sformatf("line %h read after its row was scrubbed, %0d fill requests", kept,
+                  memory.fill_requests_seen - requests_before));
+    if (memory.fill_requests_seen != requests_before) begin
+      model.error($sformatf("line %h filled while its row was scrubbed does not hit", kept));
+    end
+    read_back(waiting);
   endtask
 
   // Send hits behind waiting misses and wait for all of their answers
