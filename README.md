@@ -16,8 +16,8 @@ next work.
 ## Targets and measured results
 
 The bench and flow figures come from `make ci` on a clean clone of commit
-`fd37e8d` (run 02 in `runs/`). Flow
-figures are from placement with ideal clocks and rest on the typical-only
+`fd37e8d` (run 02 in `runs/`), the mutants figure from commit `dc2bd49`.
+Flow figures are from placement with ideal clocks and rest on the typical-only
 SRAM views, so they are estimates.
 
 | target | specification | measured | from |
@@ -26,7 +26,7 @@ SRAM views, so they are estimates.
 | read-hit latency | at most 7 cycles | 7 in every run | bench, all runs |
 | locked lines evicted | none | 0 in every run | bench, all runs |
 | line and branch coverage | 90% | 100% and 100% | signoff coverage |
-| mutants | 26 of 30, 14 of 20 in control | 24 of 30 (open), 19 of 20 | signoff mutants |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | signoff mutants, commit `dc2bd49` |
 | core_clk at SS, 5% OCV, 33 ps | 1.111 ns | WNS -1.7 ps after placement (one endpoint) | run 02 |
 | bus_clk at SS, 5% OCV, 30 ps | 1.000 ns | WNS +29.0 ps after placement | run 02 |
 | scan shift | 100 MHz | not timed yet | |
@@ -76,8 +76,6 @@ be a link to a cache folder.
 - Clock tree, routing, GDS, the hand-off views and the full `signoff run`
   have not been run. Scan-shift timing, IR drop, DRC and LVS are therefore
   open.
-- Mutants: 24 of 30 are caught over all modules against the 26 needed,
-  listed in `signoff/pending`.
 - One core_clk endpoint misses by 1.7 ps after placement (the tag-row code
   after a repair row); the record of run 02 gives the RTL change that
   removes it.
