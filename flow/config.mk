@@ -56,3 +56,7 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_ROOT)/flow/place_repair.tcl
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+
+
+# Clock tree, routing and finish
+include $(FLOW_ROOT)/flow/backend.mk

@@ -1,8 +1,8 @@
-# Flow through placement
+# Flow to GDS
 
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 6
+NUM_CORES ?= 8
 
 FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
 FLOW_PLATFORM_DIR := $(FLOW_BUILD)/platform/asap7
@@ -30,6 +30,10 @@ FLOW_PLATFORM_INPUTS = $(FLOW_ROOT)/flow/setup_platform.sh
 FLOW_SYNTH_INPUTS = $(FLOW_VERILOG_FILES) $(FLOW_ROOT)/flow/constraints/func.sdc $(FLOW_ROOT)/flow/config.mk $(FLOW_PLATFORM_DIR)/manifest.md5
 FLOW_FLOORPLAN_INPUTS = $(FLOW_ROOT)/flow/floorplan.tcl $(FLOW_ROOT)/flow/pdn.tcl $(FLOW_ROOT)/flow/scan.tcl
 FLOW_PLACE_INPUTS = $(FLOW_ROOT)/flow/scan.tcl $(FLOW_ROOT)/flow/place_repair.tcl
+FLOW_CTS_INPUTS = $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_post.tcl
+FLOW_GRT_INPUTS = $(FLOW_ROOT)/flow/grt_pre.tcl
+FLOW_ECO_INPUTS = $(FLOW_ROOT)/flow/eco.tcl
+FLOW_FINISH_INPUTS = $(FLOW_ROOT)/flow/final_pre.tcl
 
 # Write a stage's content stamp, touching it only when the content changed
 # The recipe runs under make -n too, so a dry run shows the stages to redo.
@@ -40,7 +44,7 @@ define flow_stamp
 	  else mv $(FLOW_STAMPS)/$(1).new $(FLOW_STAMPS)/$(1).md5; echo "flow: $(1) inputs changed"; fi
 endef
 
-.PHONY: flow-platform synth floorplan place flow-clean FORCE
+.PHONY: flow-platform synth floorplan place cts grt route eco finish gds flow-clean FORCE
 
 $(FLOW_STAMPS)/platform.md5: FORCE
 	$(call flow_stamp,platform,$(FLOW_PLATFORM_INPUTS))
@@ -53,6 +57,21 @@ $(FLOW_STAMPS)/floorplan.md5: $(FLOW_STAMPS)/synth.md5 FORCE
 
 $(FLOW_STAMPS)/place.md5: $(FLOW_STAMPS)/floorplan.md5 FORCE
 	$(call flow_stamp,place,$(FLOW_STAMPS)/floorplan.md5 $(FLOW_PLACE_INPUTS))
+
+$(FLOW_STAMPS)/cts.md5: $(FLOW_STAMPS)/place.md5 FORCE
+	$(call flow_stamp,cts,$(FLOW_STAMPS)/place.md5 $(FLOW_CTS_INPUTS))
+
+$(FLOW_STAMPS)/grt.md5: $(FLOW_STAMPS)/cts.md5 FORCE
+	$(call flow_stamp,grt,$(FLOW_STAMPS)/cts.md5 $(FLOW_GRT_INPUTS))
+
+$(FLOW_STAMPS)/route.md5: $(FLOW_STAMPS)/grt.md5 FORCE
+	$(call flow_stamp,route,$(FLOW_STAMPS)/grt.md5)
+
+$(FLOW_STAMPS)/eco.md5: $(FLOW_STAMPS)/route.md5 FORCE
+	$(call flow_stamp,eco,$(FLOW_STAMPS)/route.md5 $(FLOW_ECO_INPUTS))
+
+$(FLOW_STAMPS)/finish.md5: $(FLOW_STAMPS)/eco.md5 FORCE
+	$(call flow_stamp,finish,$(FLOW_STAMPS)/eco.md5 $(FLOW_FINISH_INPUTS))
 
 # Platform copy
 $(FLOW_PLATFORM_DIR)/manifest.md5: $(FLOW_STAMPS)/platform.md5
@@ -86,6 +105,51 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.md5 $(FLOW_RESULTS)/2_floorpla
 
 place: $(FLOW_RESULTS)/3_place.odb
 
+# Clock trees, macro clock pins and repair against the tree
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.md5 $(FLOW_RESULTS)/3_place.odb
+	@echo "flow: clock tree"
+	$(FLOW_ORFS) do-4_1_cts do-4_cts
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+# Global routing with repair and antenna diodes
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.md5 $(FLOW_RESULTS)/4_cts.odb
+	@echo "flow: global route"
+	$(FLOW_ORFS) do-5_1_grt
+
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+# Detailed routing, kept apart from the ECO's result
+$(FLOW_RESULTS)/5_2_drt.odb: $(FLOW_STAMPS)/route.md5 $(FLOW_RESULTS)/5_1_grt.odb
+	@echo "flow: detailed route"
+	$(FLOW_ORFS) do-5_2_route
+	mv $(FLOW_RESULTS)/5_2_route.odb $@
+
+route: $(FLOW_RESULTS)/5_2_drt.odb
+
+# ECO on the routed database
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_STAMPS)/eco.md5 $(FLOW_RESULTS)/5_2_drt.odb
+	@echo "flow: eco"
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+	@test -f $@
+
+eco: $(FLOW_RESULTS)/5_2_route.odb
+
+# Fill, final report and GDS
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.md5 $(FLOW_RESULTS)/5_2_route.odb
+	@echo "flow: finish"
+	rm -f $(FLOW_RESULTS)/6_*
+	$(FLOW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+
+finish: $(FLOW_RESULTS)/6_final.odb
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	@echo "flow: gds"
+	$(FLOW_ORFS) do-gds
+	@test -f $@
+
+gds: $(FLOW_RESULTS)/6_final.gds
+
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(FLOW_STAMPS)
 
@@ -93,6 +157,7 @@ FORCE:
 
 # Checks after placement
 FLOW_PLACED = $(FLOW_RESULTS)/3_place.odb
+FLOW_CHECK_ODB ?= $(FLOW_PLACED)
 FLOW_MODE_SDC = $(FLOW_ROOT)/flow/constraints/func.sdc $(FLOW_ROOT)/flow/constraints/shift.sdc
 
 .PHONY: check-no-256x256 check-floorplan check-flow check-early ci-flow flow-image flow-timing
@@ -101,9 +166,9 @@ check-no-256x256:
 	$(FLOW_ROOT)/scripts/check_no_256x256.sh $(FLOW_BUILD)
 
 check-floorplan:
-	@test -f $(FLOW_PLACED) || { echo "flow: no placed database, run make place"; exit 1; }
+	@test -f $(FLOW_CHECK_ODB) || { echo "flow: no database $(FLOW_CHECK_ODB)"; exit 1; }
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_ODB=$(FLOW_PLACED) CHECK_CONFIG=$(FLOW_ROOT)/flow/config.mk
+	  CHECK_ODB=$(FLOW_CHECK_ODB) CHECK_CONFIG=$(FLOW_ROOT)/flow/config.mk
 
 check-flow:
 	@test -f $(FLOW_PLACED) || { echo "flow: no placed database, run make place"; exit 1; }
@@ -161,4 +226,8 @@ check-cases:
 	@! $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=case_bad_floorplan CHECK_ODB=$(FLOW_PLACED) \
 	  CHECK_CONFIG=$(FLOW_ROOT)/flow/config.mk CHECK_PATCH=$(FLOW_CASES)/flow_bad_floorplan.tcl > $(FLOW_CASE_LOGS)/bad_floorplan.log 2>&1
 	@grep -q "check_floorplan: FAIL" $(FLOW_CASE_LOGS)/bad_floorplan.log
+	@echo "flow: case SLVT share"
+	@! $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=case_slvt_share CHECK_ODB=$(FLOW_PLACED) \
+	  CHECK_CONFIG=$(FLOW_ROOT)/flow/config.mk CHECK_PATCH=$(FLOW_CASES)/flow_slvt_share.tcl > $(FLOW_CASE_LOGS)/slvt_share.log 2>&1
+	@grep -q "check_floorplan: FAIL SLVT share" $(FLOW_CASE_LOGS)/slvt_share.log
 	@echo "flow: every check failed on its bad input"

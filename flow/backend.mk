@@ -1,0 +1,18 @@
+# Fagnano-L2 back-end settings
+
+# Clock tree
+# Timing repair runs in the post-tree hook, after the SDC is read again
+# against the built tree.
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_ROOT)/flow/cts_post.tcl
+export FLOW_SDC = $(FLOW_ROOT)/flow/constraints/func.sdc
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/grt_pre.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/final_pre.tcl
