@@ -831,6 +831,12 @@ Scan
 The slice has 8 scan chains. In functional mode ``scan_en`` is 0. In scan
 shift mode it is 1, and both clocks run at 10 ns.
 
+``scan_en`` is a static pin. It may change only when at least two functional
+periods of each clock (2,222 ps for ``core_clk`` and 2,000 ps for ``bus_clk``)
+pass before the next rising edge of that clock. The constraints give it two
+cycles on that basis, and the scan shift testbench stops with an error on an
+edge that comes sooner.
+
 =======  ========  ==============  ===============
 Chain    Clock     ``scan_in``     ``scan_out``
 =======  ========  ==============  ===============

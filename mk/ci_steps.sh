@@ -26,6 +26,7 @@ step() {
 
 step function make ci-function
 step flow make ci-flow
+step xcheck make xcheck
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

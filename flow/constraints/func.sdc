@@ -11,13 +11,11 @@ set_clock_uncertainty -setup 30 [get_clocks bus_clk]
 set_clock_uncertainty -hold 8 [get_clocks bus_clk]
 
 # Clock groups
-# The packet buffer owns bus_clk and runs it unrelated to core_clk. No signal
-# crosses between the domains, and only the shared scan_en pin reaches both.
-# Keep its paths across them, bounded to the capturing period, and drop their
-# hold checks, which mean nothing between unrelated clocks.
+# The packet buffer owns bus_clk and runs it unrelated to core_clk, and no
+# signal crosses between the domains. Only scan_en reaches both, so its
+# paths across them are kept and bounded below, and their hold checks, which
+# mean nothing between unrelated clocks, are dropped.
 set_clock_groups -asynchronous -allow_paths -group [get_clocks core_clk] -group [get_clocks bus_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks bus_clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks bus_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks bus_clk]
 set_false_path -hold -from [get_clocks bus_clk] -to [get_clocks core_clk]
 
@@ -82,6 +80,29 @@ set_input_delay {*}$core_outside -max 555.5 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$bus_outside -max 500 -add_delay [get_ports scan_en]
 set_input_delay {*}$bus_outside -min 0 -add_delay [get_ports scan_en]
+
+# Give scan_en two cycles
+# scan_en is a static test pin. The Slice interface (section Scan) lets it
+# change only with two idle cycles of each clock before the next edge that
+# uses it, and the scan shift testbench asserts that rule. One cycle would
+# leave it about 150 ps after the clock gates, whose clock arrives some
+# 200 ps before the registers' mean. Hold stays at the first edge.
+set_multicycle_path 2 -setup -from [get_ports scan_en]
+set_multicycle_path 1 -hold -from [get_ports scan_en]
+
+# Bound scan_en across the domains
+# Its input delay counts from the launching clock's mean register arrival,
+# and -ignore_clock_latency does not take that latency out again, so each
+# bound adds it back. Past that, scan_en gets one capturing period, as the
+# two-cycle rule gives it in its own domain after the outside delay.
+set core_latency 0.0
+set bus_latency 0.0
+foreach corner [sta::scenes] {
+  set core_latency [expr {max($core_latency, [mean_clock_arrival core_clk $corner])}]
+  set bus_latency [expr {max($bus_latency, [mean_clock_arrival bus_clk $corner])}]
+}
+set_max_delay [expr {555.5 + $core_latency + 1000}] -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks bus_clk]
+set_max_delay [expr {500 + $bus_latency + 1111}] -ignore_clock_latency -from [get_clocks bus_clk] -to [get_clocks core_clk]
 
 # Resets
 # Both reset pins are asynchronous and reach only the first stage of their own
