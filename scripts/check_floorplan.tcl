@@ -39,6 +39,24 @@ if {$aspect < 1.5 || $aspect > 1.7} {
   fail [format "aspect %.2f is outside 1.5 to 1.7" $aspect]
 }
 
+# Check the SLVT share of the standard cells
+# Taps, fill and decap cells are left out of the count.
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} continue
+  incr cells
+  if {[string match *_SL $name]} {
+    incr slvt
+  }
+}
+set slvt_share [expr {$cells > 0 ? double($slvt) / $cells : 1.0}]
+puts [format "check_floorplan: %d of %d standard cells are SLVT (%.1f%%)" $slvt $cells [expr {100 * $slvt_share}]]
+if {$cells == 0 || $slvt_share > 0.32} {
+  fail [format "SLVT share %.1f%% is over 32%%" [expr {100 * $slvt_share}]]
+}
+
 # Check the 2 um keep-out around every macro
 set halo [expr {2 * $dbu}]
 set macros {}
