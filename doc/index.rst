@@ -1,7 +1,7 @@
 Fagnano-L2 documents
 ====================
 
-The slice is described in four documents:
+The slice is described in five documents:
 
 * `Slice specification <specification.rst>`_, the design with its
   pipeline, floorplan, clocking, budgets and verification.
@@ -11,3 +11,5 @@ The slice is described in four documents:
   ordering and replay rules, with their results.
 * `Design review <design_review.rst>`_, the faults found in the plan and
   how each is covered.
+* `Hand-off views <handoff.rst>`_, the views that chip integration takes
+  and how they are made.
