@@ -497,7 +497,7 @@ Scan and clock gating
 Each register bank has an integrated clock gate (``ICGx1_ASAP7_75t_R``
 behind the ``l2_clock_gate`` wrapper) with ``scan_en`` on its test enable.
 The flow inserts scan and stitches 8 chains, and
-the 8,835 flip-flops of the RTL on ``core_clk`` (see Sizes) are spread over
+the 8,834 flip-flops on ``core_clk`` after synthesis (the RTL has 8,835, see Sizes, and synthesis merges one pair of equal registers) are spread over
 chains 0 to 6.
 
 =======  ========  ================  ===============
@@ -509,6 +509,33 @@ Chain    Clock     Flip-flops        Pins
 
 No chain mixes clocks, so none needs a lockup latch, and no chain ends on
 the first stage of a synchronizer. Scan shift runs at 100 MHz.
+
+Clock trees
+-----------
+
+The clock trees are built by the flow's own clock script around the tree
+builder. Before the tree is built, the 25 macro clock pins are taken off
+``core_clk``, because the tree builder would give the macros a tree of their
+own that arrives well before the registers. The tree builder then builds
+both trees from their ports. It balances each clock gate as a single sink
+and overshoots, so that small gated groups arrived about 100 ps after the
+256-register banks. The script therefore removes its delay buffers,
+measures the mean clock arrival of each gate's registers, and puts buffers
+before the early gates until every group of a clock arrives within about
+10 ps of the latest one. The registers without a gate, such as the reset
+synchronizers, are groups of one. Each macro clock pin is then hung on the
+nearest early leaf of the ungated ``core_clk`` tree through a chain of
+buffers that brings it within one buffer delay of the registers' mean, so
+the macros see the register tree's latency.
+
+The ``core_clk`` tree is rooted near the middle of the die by the tree
+builder, and the ``bus_clk`` groups of the west and east pass-through stages
+are balanced to each other by the same script. After the tree the SDC is
+read again with the tree in place, so that the port budgets count from the
+registers' mean arrival, and timing is then repaired.
+
+The slice is one flat level, so the timing that signoff reports on it is the
+flat timing of the block, and no separate flat analysis is needed.
 
 Floorplan
 ---------
@@ -599,6 +626,15 @@ and 6 x 2 mW for the tag and state macros). With an estimated 50 mW of logic, th
 slice draws about 139 mW, or about 2.2 W/mm2 over the 0.064 mm2 core. The
 static drop limit is 3% on each rail, fed from the M9 supply pins, which is
 21 mV at the nominal 0.7 V.
+
+The macros' Liberty views carry energy too, 1.345 pJ on each edge of a
+clock pin and 0.013 pJ on each edge of another input. The clock pins run
+every cycle, so Liberty alone gives 2.421 mW for each clock pin at 900 MHz.
+For the data and overflow macros that is less than the specification's
+4.5 mW, and the sign-off configuration adds the difference to each
+instance. For the tag macros (one clock pin) and the state register files
+(two clock pins, 4.84 mW) Liberty alone already gives more than 2 mW, so
+nothing is added, and those macros count with their Liberty figure.
 
 Timing budgets
 --------------

@@ -53,3 +53,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the eight chains stitched after synthesis"
+
+# Power of the macros
+# signoff adds these to each instance's Liberty figure, so each is the
+# specification's power less the Liberty share. That share is taken here
+# from the clock pins alone (1.345 pJ an edge at 900 MHz, 2.421 mW a clock
+# pin), because the clocks run every cycle. The tag macro and the state
+# register file reach more than their 2 mW from Liberty alone and get
+# nothing. The figures are corrected from signoff's power per instance once
+# the workload has run on the final layout.
+[power]
+macro_mw.fakeram_256x128 = 2.079
+macro_mw.fakeram7_64x256 = 2.079
+macro_mw.fakeram7_128x64 = 0.0
+macro_mw.fakeregfile_64x64 = 0.0
