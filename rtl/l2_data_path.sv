@@ -7,7 +7,7 @@ module l2_data_path
   input  logic         rst,
   input  logic         scan_en,
 
-  input  logic         req_accept,
+  input  logic         req_open,
   input  logic [2:0]   acc_slot,
   input  logic [255:0] req_data,
 
@@ -125,11 +125,16 @@ module l2_data_path
   logic               rsp_change;
   logic               rsp_clk;
 
-  // Capture accepted write beats
+  // Capture write beats into the slot that the next request takes
+  // The slot is clocked whenever req_ready is high, with or without a
+  // request, because it is free and its beat is read only once a request
+  // holds it. The enable then comes from registers alone. Gating on
+  // req_valid missed the clock gate's setup by 93 ps, because the gate's
+  // clock arrives about 250 ps before the registers' mean.
   for (genvar s = 0; s < SLOTS; s++) begin : g_buffer
     logic [255:0] beat;
 
-    assign buffer_load[s] = req_accept && acc_slot == s;
+    assign buffer_load[s] = req_open && acc_slot == s;
     assign buffer_pick[s] = d_slot == s;
 
     l2_clock_gate u_gate (

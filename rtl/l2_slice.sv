@@ -594,7 +594,7 @@ module l2_slice
     .clk              (core_clk),
     .rst              (rst),
     .scan_en          (scan_en),
-    .req_accept       (accept),
+    .req_open         (req_ready),
     .acc_slot         (accept_slot),
     .req_data         (req_data),
     .d_valid          (d_valid),
