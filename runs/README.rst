@@ -2,9 +2,10 @@ Run records
 ===========
 
 Each run that decided something has a folder here with a short record and
-the layout picture. Timing is at the slow corner (SS, 0.63 V, 100 C, 5% OCV)
-with the specification's uncertainties. Before the clock tree the clocks are
-ideal and the parasitics are placement estimates, and hold is not judged.
+the layout picture. Setup is at the slow corner (SS, 0.63 V, 100 C, 5% OCV)
+and hold at the fast corner, with the specification's uncertainties. Before
+the clock tree the clocks are ideal and the parasitics are placement
+estimates, and hold is not judged.
 Every figure rests on the typical-only SRAM views and is an estimate.
 
 .. list-table::
@@ -40,3 +41,13 @@ Every figure rests on the typical-only SRAM views and is an estimate.
      - not run
      - 50,289
      - 7,615
+   * - `03-first-back-end <03-first-back-end/record.rst>`_
+     - ``9c7c7e4``
+     - global route (no overflow), stopped in the repair after it
+     - -92.8 ps / -6.1 ns after the tree
+     - not reported apart (the setup figure covers both clocks)
+     - -56.5 ps / -18.0 ns after the tree
+     - 0 after 25 extra iterations
+     - not run
+     - 67,729 after the tree
+     - not measured

@@ -7,18 +7,20 @@ the packet buffer's 528-bit bus from west to east on a clock of its own. It
 is implemented in ASAP7 for 900 MHz on `core_clk` and 1.0 GHz on `bus_clk`,
 with 23 SRAM macros and about 50,000 placed cells.
 
-<img src="runs/02-placement-depth16/placed.png" width="240" alt="Placed slice: two rows of eight data macros around the central channel, with tags, state and overflow macros in the south band">
+<img src="runs/03-first-back-end/cts.png" width="240" alt="Slice after the clock tree: two rows of eight data macros around the central channel, with tags, state and overflow macros in the south band">
 
-The design is **not signed off**. The flow reaches a placed design; the clock
-tree, routing, GDS, the hand-off views and the full sign-off run are the
-next work.
+The design is **not signed off**. The flow now runs through the clock tree
+and global routing (run 03). The full `signoff run` in both modes has not
+been made, and the RTL is not frozen, because the clock-gate enables of the
+write-beat buffer need an RTL change (see Open items).
 
 ## Targets and measured results
 
-The bench and flow figures come from `make ci` on a clean clone of commit
-`fd37e8d` (run 02 in `runs/`), the mutants figure from commit `dc2bd49`.
-Flow figures are from placement with ideal clocks and rest on the typical-only
-SRAM views, so they are estimates.
+The bench figures come from `make ci` on a clean clone of commit `fd37e8d`
+(run 02 in `runs/`), the mutants figure from commit `dc2bd49`, and the flow
+figures from run 03 (the flow inputs of commit `9c7c7e4`). Flow figures rest
+on the typical-only SRAM views, so they are estimates. The slice is one flat
+level, so the timing that signoff reports on it is the flat timing.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -27,14 +29,16 @@ SRAM views, so they are estimates.
 | locked lines evicted | none | 0 in every run | bench, all runs |
 | line and branch coverage | 90% | 100% and 100% | signoff coverage |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | signoff mutants, commit `dc2bd49` |
-| core_clk at SS, 5% OCV, 33 ps | 1.111 ns | WNS -1.7 ps after placement (one endpoint) | run 02 |
-| bus_clk at SS, 5% OCV, 30 ps | 1.000 ns | WNS +29.0 ps after placement | run 02 |
+| setup at SS, 5% OCV (core_clk 1.111 ns, bus_clk 1.000 ns) | no negative slack | WNS -92.8 ps, TNS -6.1 ns after the clock tree (16 clock-gate enables) | run 03 |
+| hold at FF, 8 ps | no negative slack | WNS -56.5 ps, TNS -18.0 ns after the clock tree (scan paths) | run 03 |
 | scan shift | 100 MHz | not timed yet | |
-| placed cells | about 50,000 (limit 100,000) | 50,289 (44,740 at synthesis) | run 02 |
-| SLVT share | at most 32% of instances | 21.5% of standard cells after placement, 29.2% at synthesis | run 02 |
-| outline | about 1.6:1 at 50% | 202.8 x 324.5 um core, 1.60, 51.7% | run 02 |
-| scan chains | 8, none mixing clocks | 7 x 1,262 on core_clk, 1 x 1,058 on bus_clk | run 02 |
-| pin sides, macro orientation, layers M1 to M7 | as the floorplan | held by `check_floorplan` | run 02 |
+| clock-pin slew, port registers near the mean | 60 ps at TT; 5% or 30 ps | not measured by signoff yet; core_clk registers 520 to 605 ps at SS (mean 579) | run 03 |
+| placed cells | about 50,000 (limit 100,000) | 50,136 placed, 67,729 after the clock tree and its repair (44,763 at synthesis) | run 03 |
+| SLVT share | at most 32% of instances | 16.6% of standard cells after the clock tree | run 03 |
+| outline | about 1.6:1 at 50% | 202.8 x 324.5 um core, 1.60, 54.1% after the clock tree | run 03 |
+| scan chains | 8, none mixing clocks | 7 x 1,262 on core_clk, 1 x 1,058 on bus_clk; all shift in simulation of the clock-tree netlist | run 03 |
+| pin sides, macro orientation, layers M1 to M7 | as the floorplan | held by `check_floorplan` after the clock tree | run 03 |
+| routing | no overflow, no DRC | global route with no overflow; detailed route not reached | run 03 |
 | static IR drop | 3% per rail | not run | |
 | no 256x256 macro | none in any netlist or DEF | none (`check_no_256x256`) | run 02 |
 
@@ -48,13 +52,21 @@ be a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage`, then the flow to placement with its checks and `signoff run --early` (about 25 minutes) |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, then the flow to placement with its checks, `signoff run --early` and the four-state reset check (about 25 minutes) |
 | `make bench` | the twelve bench runs in Verilator, outside signoff |
 | `make model` | the two Murphi protocol models, outside CI (about 3 minutes) |
-| `make synth`, `make floorplan`, `make place` | the flow stage by stage; a stage is redone only when the content of its inputs changed |
-| `make check-floorplan check-flow check-no-256x256 check-early` | the flow's own checks on the placed design |
-| `make check-cases` | runs each of those checks on its bad input in `tests/cases` and fails unless every one fails (about 8 minutes, outside CI) |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds` | the flow stage by stage on 8 threads; a stage is redone only when the content of its inputs changed |
+| `make signoff` | the flow to GDS, then `signoff run` and the own checks (hand-off views, scan shift, four-state reset, 256x256, floorplan and SLVT share on the final database) |
+| `make views` | the hand-off views from the final database, see the Hand-off views document |
+| `make check-floorplan check-flow check-no-256x256 check-early` | the flow's own checks on the placed design (`FLOW_CHECK_ODB` names another database) |
+| `make check-cases`, `scan-shift-case`, `scan-enable-case`, `xcheck-case`, `views-case` | run each own check on its bad input in `tests/cases` and fail unless the check fails |
 | `make flow-timing`, `make flow-image` | slow-corner timing report and the layout picture of the placed design |
+
+The own checks stand in for what the `signoff` command does not measure:
+the scan shift through every chain (Verilator, gate level), the four-state
+reset check (Icarus, synthesized netlist, because Icarus cannot elaborate
+one line of the RTL), the absence of the withdrawn 256x256 macro, and the
+floorplan, scan, layer and SLVT targets.
 
 ## Layout of the repository
 
@@ -73,11 +85,15 @@ be a link to a cache folder.
 
 ## Open items
 
-- Clock tree, routing, GDS, the hand-off views and the full `signoff run`
-  have not been run. Scan-shift timing, IR drop, DRC and LVS are therefore
-  open.
-- One core_clk endpoint misses by 1.7 ps after placement (the tag-row code
-  after a repair row); the record of run 02 gives the RTL change that
-  removes it.
+- Setup misses by 92.8 ps after the clock tree on the clock-gate enables of
+  the write-beat buffer, which come from `req_valid` and meet the gate's
+  early clock. The fix is an RTL change (enable from registers), so the RTL
+  is not frozen yet. Run 03 gives the path.
+- Hold misses by 56.5 ps after the clock tree, mostly on scan paths between
+  gated groups that are balanced at the slow corner only.
+- Detailed routing, the ECO stage on the routed database, GDS, the hand-off
+  views from the final database and the full `signoff run` in both modes
+  have not been run. DRC, LVS, IR drop, power and the scan shift on the
+  final netlist are therefore open, and `signoff/pending` has no rows yet.
 - The flow reads the typical-only SRAM views, so every flow figure is an
   estimate.
