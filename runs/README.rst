@@ -51,3 +51,13 @@ Every figure rests on the typical-only SRAM views and is an estimate.
      - not run
      - 67,729 after the tree
      - not measured
+   * - `04-gate-enable <04-gate-enable/record.rst>`_
+     - ``e5810d2``
+     - clock tree and its repair
+     - -87.7 ps / -5.7 ns after the tree
+     - -25.4 ps (own session, placement parasitics)
+     - -36.3 ps after the tree
+     - not run
+     - not run
+     - 66,223 after the tree
+     - not measured
