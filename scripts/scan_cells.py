@@ -17,6 +17,17 @@ class ModelError(Exception):
     pass
 
 
+# Models of the macros and the clock gate, which Liberty does not give
+MACRO_MODELS = [
+    "models/l2_tag_fault_pkg.sv",
+    "models/fakeram_256x128.sv",
+    "models/fakeram7_128x64.sv",
+    "models/fakeregfile_64x64.sv",
+    "models/fakeram7_64x256.sv",
+]
+CLOCK_GATE_MODEL = "tb/scan/clock_gate_cell.v"
+
+
 def read_cells(netlist_text):
     defined = {name.strip() for name in re.findall(rf"^\s*module\s+({NAME})", netlist_text, re.M)}
     instance = re.compile(rf"^\s*({NAME})\s+({NAME})\s*(?:\[\d+\]\s*)?\((?!\*)", re.M)

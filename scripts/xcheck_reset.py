@@ -9,19 +9,11 @@ import sys
 import time
 from pathlib import Path
 
-# Keep the helper's bytecode out of the checkout
+# Keep the shared module's bytecode out of the checkout
 sys.dont_write_bytecode = True
-from scan_cells import ModelError, model_netlist_cells, read_cells
+from scan_cells import CLOCK_GATE_MODEL, MACRO_MODELS, ModelError, model_netlist_cells, read_cells
 
 ROOT = Path(__file__).resolve().parent.parent
-MACRO_MODELS = [
-    "models/l2_tag_fault_pkg.sv",
-    "models/fakeram_256x128.sv",
-    "models/fakeram7_128x64.sv",
-    "models/fakeregfile_64x64.sv",
-    "models/fakeram7_64x256.sv",
-]
-CLOCK_GATE_MODEL = "tb/scan/clock_gate_cell.v"
 TESTBENCH = "tb/xcheck/xcheck_tb.sv"
 
 start_time = time.monotonic()
