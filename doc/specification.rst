@@ -391,6 +391,13 @@ from then on. For an overflow fill, the last fill operation makes the
 entry valid and locked. Each fill operation answers the read that waits on
 its beat, through the fill bypass.
 
+A fill beat is registered at the north edge before it is decoded, so it
+reaches its line buffer one cycle after it was on the link. The link's
+input delay of 444 ps leaves too little of the cycle for the slot decode
+and the clock gates of the line buffers. The input data registers form 4
+banks of 64 bits, and their clock gates take ``fill_valid`` from the port
+with no logic in between.
+
 A read or write to a line that an MSHR is fetching joins that MSHR when
 the waiter slot of its beat is free and none of the fill operations of the
 MSHR has committed. A joining write stores its beat in the line buffer and
@@ -488,7 +495,12 @@ The memory controller is reset by ``core_rst_n`` as well and grants its
 first evict credits only after the first ``fill_credit`` pulse. No credit
 can then arrive while the counter is still in reset.
 
-During ``bus_rst_n`` both pass-through stages hold the sideband at zero,
+The pass-through has two register stages on ``bus_clk``. Each stage loads
+its data bits only for a non-idle beat, in 16 banks of 32 bits with one
+clock gate each on the same enable. The enable of stage 1 is the OR of the
+``pt_in`` sideband, which arrives 500 ps into the cycle, and the banks are
+kept small because a gate's clock runs ahead of its registers by the delay
+of its subtree. During ``bus_rst_n`` both stages hold the sideband at zero,
 which the packet buffer reads as idle, and the data bits have no reset.
 
 Scan and clock gating

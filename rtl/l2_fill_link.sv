@@ -36,6 +36,15 @@ module l2_fill_link (
 );
 
   localparam int SLOTS = 8;
+  localparam int INPUT_BANKS = 4;
+  localparam int INPUT_BANK_BITS = 64;
+
+  logic             fill_valid_q;
+  logic [1:0]       fill_mshr_q;
+  logic             fill_beat_q;
+  logic [255:0]     fill_data_q;
+  logic             input_change;
+  logic             input_clk;
 
   logic [255:0]     line_beat [SLOTS];
   logic [SLOTS-1:0] slot_clk;
@@ -69,9 +78,54 @@ module l2_fill_link (
   logic             credit_clk;
   logic             credit_q;
 
+  // Register the link inputs
+  // Every decode below reads these registers, because the port delay leaves
+  // too little of the cycle for the slot gates. The data banks take
+  // fill_valid from the port with nothing in between and hold 64 bits each,
+  // so that each gate's clock runs only a little ahead of its registers.
+  for (genvar b = 0; b < INPUT_BANKS; b++) begin : g_input
+    logic                       bank_clk;
+    logic [INPUT_BANK_BITS-1:0] bank;
+
+    l2_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (fill_valid),
+      .scan_en   (scan_en),
+      .gated_clk (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      bank <= fill_data[b*INPUT_BANK_BITS +: INPUT_BANK_BITS];
+    end
+
+    assign fill_data_q[b*INPUT_BANK_BITS +: INPUT_BANK_BITS] = bank;
+  end
+
+  // Clear the valid bit on the cycle after a beat
+  assign input_change = rst | fill_valid | fill_valid_q;
+
+  l2_clock_gate u_input_gate (
+    .clk       (clk),
+    .enable    (input_change),
+    .scan_en   (scan_en),
+    .gated_clk (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    if (rst) begin
+      fill_valid_q <= 1'b0;
+      fill_mshr_q <= '0;
+      fill_beat_q <= 1'b0;
+    end else begin
+      fill_valid_q <= fill_valid;
+      fill_mshr_q <= fill_mshr;
+      fill_beat_q <= fill_beat;
+    end
+  end
+
   // Decode slot selects
   for (genvar s = 0; s < SLOTS; s++) begin : g_decode
-    assign fill_hit[s] = fill_valid && {fill_mshr, fill_beat} == s;
+    assign fill_hit[s] = fill_valid_q && {fill_mshr_q, fill_beat_q} == s;
     assign write_hit[s] = write_valid && {write_mshr, write_beat} == s;
     assign move_hit[s] = move_valid && {move_mshr, move_beat} == s;
     assign free_hit[s] = free_valid && {free_mshr, free_beat} == s;
@@ -98,7 +152,7 @@ module l2_fill_link (
       end else if (move_hit[s]) begin
         beat <= move_data;
       end else begin
-        beat <= fill_data;
+        beat <= fill_data_q;
       end
     end
 
@@ -119,7 +173,7 @@ module l2_fill_link (
   assign candidates = waiting | fill_hit | move_hit;
   assign chosen = candidates & ~(candidates - 1'b1);
   assign waiting_next = candidates & ~chosen;
-  assign flags_change = rst | write_valid | fill_valid | move_valid | free_valid | (|waiting);
+  assign flags_change = rst | write_valid | fill_valid_q | move_valid | free_valid | (|waiting);
 
   l2_clock_gate u_flags_gate (
     .clk       (clk),

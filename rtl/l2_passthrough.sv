@@ -8,8 +8,8 @@ module l2_passthrough (
   output logic [527:0] pt_out
 );
 
-  localparam int LANES = 4;
-  localparam int LANE_BITS = 128;
+  localparam int BANKS = 16;
+  localparam int BANK_BITS = 32;
 
   logic [511:0] stage2_data;
   logic [15:0]  stage1_side;
@@ -27,13 +27,15 @@ module l2_passthrough (
   assign stage1_busy = |stage1_side;
   assign stage2_busy = |stage2_side;
 
-  // Split the data bits into lanes of 128
-  // A lane loads only a non-idle beat and holds while the bus is idle.
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+  // Split the data bits into banks of 32
+  // A bank loads only a non-idle beat and holds while the bus is idle. The
+  // banks are small so that each gate's clock runs only a little ahead of
+  // its registers, which leaves the late in_busy enough time.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic                 stage1_clk;
     logic                 stage2_clk;
-    logic [LANE_BITS-1:0] stage1;
-    logic [LANE_BITS-1:0] stage2;
+    logic [BANK_BITS-1:0] stage1;
+    logic [BANK_BITS-1:0] stage2;
 
     l2_clock_gate u_stage1_gate (
       .clk       (clk),
@@ -51,14 +53,14 @@ module l2_passthrough (
 
     // Move data bits without reset
     always_ff @(posedge stage1_clk) begin
-      stage1 <= pt_in[lane*LANE_BITS +: LANE_BITS];
+      stage1 <= pt_in[bank*BANK_BITS +: BANK_BITS];
     end
 
     always_ff @(posedge stage2_clk) begin
       stage2 <= stage1;
     end
 
-    assign stage2_data[lane*LANE_BITS +: LANE_BITS] = stage2;
+    assign stage2_data[bank*BANK_BITS +: BANK_BITS] = stage2;
   end
 
   // Gate the sideband
