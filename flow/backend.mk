@@ -9,10 +9,5 @@ export FLOW_SDC = $(FLOW_ROOT)/flow/constraints/func.sdc
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/grt_pre.tcl
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-
-# Final report
-export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/final_pre.tcl
+# Routing and finish
+include $(FLOW_ROOT)/flow/route.mk

@@ -161,6 +161,11 @@ dict for {clock entries} $gates {
       incr changed
     }
     if {$changed == 0} break
+
+    # Legalize before measuring
+    # Stacked on their gate, the buffers of a long chain measured about
+    # 80 ps early against their legal places (run 04).
+    detailed_placement
     estimate_parasitics -placement
     set means {}
     foreach entry $entries {
@@ -240,7 +245,7 @@ foreach leaf $leaves {
 }
 puts "cts: [llength $early_leaves] leaves arrive early enough to feed a macro"
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
-set count 0
+set pending {}
 foreach iterm $macro_clock_pins {
   set macro [$iterm getInst]
   set box [$iterm getBBox]
@@ -256,9 +261,6 @@ foreach iterm $macro_clock_pins {
       set best_distance $distance
     }
   }
-  set leaf_name [$best getName]
-  set feed_net [[$best findITerm Y] getNet]
-  set pin_name "[$macro getName]/[[$iterm getMTerm] getName]"
 
   # Place the buffers beside the pin, outside the macro
   set macro_box [$macro getBBox]
@@ -267,28 +269,44 @@ foreach iterm $macro_clock_pins {
   } else {
     set place_x [expr {[$macro_box xMax] + 2 * $dbu}]
   }
+  lappend pending [dict create iterm $iterm pin "[$macro getName]/[[$iterm getMTerm] getName]" \
+    leaf [$best getName] feed [[$best findITerm Y] getNet] x $place_x y $pin_y stages 0]
+}
 
-  set stages 0
-  while {$stages < 8} {
+# Add one buffer to every early pin a pass
+# The parasitics are estimated once a pass, because each estimate takes
+# several seconds on the whole design.
+set count 0
+for {set pass 0} {$pass < 8 && [llength $pending] > 0} {incr pass} {
+  foreach entry $pending {
     incr count
-    incr stages
+    set iterm [dict get $entry iterm]
     set buffer [odb::dbInst_create $block $buffer_master macro_clkbuf_$count]
     set out_net [odb::dbNet_create $block macro_clk_$count]
     $out_net setSigType CLOCK
-    [$buffer findITerm A] connect $feed_net
+    [$buffer findITerm A] connect [dict get $entry feed]
     [$buffer findITerm Y] connect $out_net
     $iterm disconnect
     $iterm connect $out_net
-    $buffer setLocation $place_x $pin_y
+    $buffer setLocation [dict get $entry x] [dict get $entry y]
     $buffer setPlacementStatus PLACED
-    estimate_parasitics -placement
-    set time [clock_arrival $pin_name]
-    if {$time eq "" || $time > $target - 15.0} {
-      break
-    }
-    set feed_net $out_net
   }
-  puts [format "cts: %s from %s through %d buffers, arrival %.1f ps" $pin_name $leaf_name $stages $time]
+  detailed_placement
+  estimate_parasitics -placement
+  set still_early {}
+  foreach entry $pending {
+    set iterm [dict get $entry iterm]
+    dict set entry feed [$iterm getNet]
+    dict incr entry stages
+    set time [clock_arrival [dict get $entry pin]]
+    if {$time eq "" || $time > $target - 15.0 || [dict get $entry stages] == 8} {
+      puts [format "cts: %s from %s through %d buffers, arrival %.1f ps" [dict get $entry pin] \
+        [dict get $entry leaf] [dict get $entry stages] $time]
+    } else {
+      lappend still_early $entry
+    }
+  }
+  set pending $still_early
 }
 
 # Connect the new buffers to the supply

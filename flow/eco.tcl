@@ -12,11 +12,18 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-puts [format "eco: before, setup %.1f ps, hold %.1f ps" [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
+# Design-rule misses: slew, capacitance and fanout at every corner
+proc rule_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+}
+set misses [rule_misses]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew, capacitance or fanout misses" \
+  [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $misses]
 
 # Repair only when something fails
 set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]
-if {$setup_slack >= 0 && $hold_slack >= $hold_margin} {
+if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $misses == 0} {
   puts "eco: nothing to repair"
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
   exit
@@ -37,25 +44,31 @@ proc net_pins {} {
 }
 set before [net_pins]
 
-# Repair setup and hold, moving only new and resized cells
-set fixed {}
+# Repair design rules, then setup and hold
+# Cells keep their place unless they are new or resized: the others are
+# locked while the placement is legalized.
+set masters {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend fixed $inst
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 }
 global_route -start_incremental
+if {$misses > 0} {
+  repair_design_helper
+}
 repair_timing_helper
-foreach inst $fixed {
-  if {[$inst isPlaced]} {
+set locked {}
+dict for {name master} $masters {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst $fixed {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 global_connect
 
@@ -80,6 +93,6 @@ detailed_route {*}$route_args
 
 # Time the result
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts [format "eco: after, setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] \
-  [expr {[sta::worst_slack_cmd min] * 1e12}]]
+puts [format "eco: after, setup %.1f ps, hold %.1f ps, %d slew, capacitance or fanout misses" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] [rule_misses]]
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -69,18 +69,102 @@ proc scan_port_buffer {from_net to_net bterm name} {
   return $buffer
 }
 
-# Order placed flip-flop groups along a serpentine of bands
-# Bands run along x and are 10 um tall, or along y and 10 um wide.
-proc scan_serpentine {groups axis} {
+# Order placed items along a serpentine of bands
+# Each item is {x y payload}. Bands run along x and are 10 um tall, or along
+# y and 10 um wide.
+proc scan_serpentine {items axis} {
   set keyed {}
-  foreach group $groups {
-    lassign [[lindex $group 0] getLocation] x y
+  foreach item $items {
+    lassign $item x y payload
     if {$axis eq "y"} {
       lassign [list $y $x] x y
     }
-    set band [expr {$y / 10000}]
-    set along [expr {$band % 2 == 0 ? $x : -$x}]
-    lappend keyed [list $band $along $group]
+    set band [expr {int($y) / 10000}]
+    set along [expr {$band % 2 == 0 ? int($x) : -int($x)}]
+    lappend keyed [list $band $along $payload]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+# Find the clock gate that drives a flip-flop's clock pin, or the root
+proc scan_clock_gate {inst} {
+  set iterm [$inst findITerm CLK]
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return root
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return root
+    }
+    set master [[$driver getInst] getMaster]
+    if {[regexp {^ICG} [$master getName]]} {
+      return [[$driver getInst] getName]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
+      set iterm [[$driver getInst] findITerm A]
+    } else {
+      return root
+    }
+  }
+}
+
+# Order flip-flop groups by tile, and gate by gate inside each tile
+# A scan path between two gated subtrees sees their whole skew at hold, and
+# the registers of one gate are often spread bit by bit across a wide area.
+# Tiles of 30 um keep the chain local while such paths stay few.
+proc scan_order {groups axis} {
+  set tile_size 30000
+  set tiles {}
+  foreach group $groups {
+    lassign [[lindex $group 0] getLocation] x y
+    set tile [list [expr {$x / $tile_size}] [expr {$y / $tile_size}]]
+    dict lappend tiles $tile [list $x $y $group [scan_clock_gate [lindex $group 0]]]
+  }
+  set ordered_tiles {}
+  set gate_runs 0
+  dict for {tile members} $tiles {
+    set by_gate {}
+    foreach member $members {
+      dict lappend by_gate [lindex $member 3] [lrange $member 0 2]
+    }
+    set gates {}
+    dict for {gate items} $by_gate {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach item $items {
+        set sum_x [expr {$sum_x + [lindex $item 0]}]
+        set sum_y [expr {$sum_y + [lindex $item 1]}]
+      }
+      set count [llength $items]
+      lappend gates [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] [scan_serpentine $items $axis]]
+      incr gate_runs
+    }
+    lassign $tile column row
+    set centre_x [expr {($column + 0.5) * $tile_size}]
+    set centre_y [expr {($row + 0.5) * $tile_size}]
+    lappend ordered_tiles [list $centre_x $centre_y [concat {*}[scan_serpentine $gates $axis]]]
+  }
+  puts "scan: [llength $groups] groups in [dict size $tiles] tiles, $gate_runs runs of one clock gate"
+  return [concat {*}[scan_serpentine_tiles $ordered_tiles $axis $tile_size]]
+}
+
+# Order tiles along a serpentine of tile rows
+proc scan_serpentine_tiles {items axis size} {
+  set keyed {}
+  foreach item $items {
+    lassign $item x y payload
+    if {$axis eq "y"} {
+      lassign [list $y $x] x y
+    }
+    set band [expr {int($y) / $size}]
+    set along [expr {$band % 2 == 0 ? int($x) : -int($x)}]
+    lappend keyed [list $band $along $payload]
   }
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
@@ -181,9 +265,9 @@ foreach inst $scan_flops {
 }
 puts "scan: [llength [dict get $groups core_clk]] core_clk groups, [llength [dict get $groups bus_clk]] bus_clk groups, [dict size $first_stages] synchronizers"
 
-# Cut the core_clk serpentine into seven chains and give bus_clk the eighth
+# Cut the core_clk order into seven chains and give bus_clk the eighth
 # The bus chain runs west to east, from scan_in[7] to scan_out[7].
-set core_order [scan_serpentine [dict get $groups core_clk] x]
+set core_order [scan_order [dict get $groups core_clk] x]
 set chains {}
 set total [llength $core_order]
 for {set chain 0} {$chain < 7} {incr chain} {
@@ -191,7 +275,7 @@ for {set chain 0} {$chain < 7} {incr chain} {
   set to [expr {($chain + 1) * $total / 7 - 1}]
   lappend chains [concat {*}[lrange $core_order $from $to]]
 }
-lappend chains [concat {*}[scan_serpentine [dict get $groups bus_clk] y]]
+lappend chains [concat {*}[scan_order [dict get $groups bus_clk] y]]
 
 # Stitch each chain from its scan_in port to its scan_out port
 for {set chain 0} {$chain < 8} {incr chain} {

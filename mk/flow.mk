@@ -31,7 +31,7 @@ FLOW_SYNTH_INPUTS = $(FLOW_VERILOG_FILES) $(FLOW_ROOT)/flow/constraints/func.sdc
 FLOW_FLOORPLAN_INPUTS = $(FLOW_ROOT)/flow/floorplan.tcl $(FLOW_ROOT)/flow/pdn.tcl $(FLOW_ROOT)/flow/scan.tcl
 FLOW_PLACE_INPUTS = $(FLOW_ROOT)/flow/scan.tcl $(FLOW_ROOT)/flow/place_repair.tcl
 FLOW_CTS_INPUTS = $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_post.tcl
-FLOW_GRT_INPUTS = $(FLOW_ROOT)/flow/grt_pre.tcl
+FLOW_GRT_INPUTS = $(FLOW_ROOT)/flow/route.mk $(FLOW_ROOT)/flow/grt_pre.tcl
 FLOW_ECO_INPUTS = $(FLOW_ROOT)/flow/eco.tcl
 FLOW_FINISH_INPUTS = $(FLOW_ROOT)/flow/final_pre.tcl
 
