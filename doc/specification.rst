@@ -522,6 +522,14 @@ Chain    Clock     Flip-flops        Pins
 No chain mixes clocks, so none needs a lockup latch, and no chain ends on
 the first stage of a synchronizer. Scan shift runs at 100 MHz.
 
+The chains are stitched after global placement. The die is cut into tiles
+of 30 um, the tiles are visited in a serpentine, and inside a tile the
+flip-flops of one clock gate follow each other. A scan path from one gated
+subtree to another sees the whole skew between them at hold, and on the
+bit-sliced buffers a plain serpentine changed gate at most steps. On the
+placement of run 04 the tiles cut such steps from 6,984 to 614, for twice
+the scan wire (24.8 to 49.9 mm).
+
 Clock trees
 -----------
 
@@ -534,7 +542,8 @@ and overshoots, so that small gated groups arrived about 100 ps after the
 256-register banks. The script therefore removes its delay buffers,
 measures the mean clock arrival of each gate's registers, and puts buffers
 before the early gates until every group of a clock arrives within about
-10 ps of the latest one. The registers without a gate, such as the reset
+10 ps of the latest one. The buffers are legalized before each measurement,
+because a chain stacked on its gate measures up to 80 ps early. The registers without a gate, such as the reset
 synchronizers, are groups of one. Each macro clock pin is then hung on the
 nearest early leaf of the ungated ``core_clk`` tree through a chain of
 buffers that brings it within one buffer delay of the registers' mean, so

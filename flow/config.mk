@@ -54,7 +54,10 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scan.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_ROOT)/flow/place_repair.tcl
 export TNS_END_PERCENT = 100
-export HOLD_SLACK_MARGIN = 20
+# A margin of 20 ps put a hold buffer chain on nearly every scan step and
+# input port (13,175 buffers after the tree in run 06). The ECO stage repairs
+# what extraction shows after routing.
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 

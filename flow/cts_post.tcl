@@ -232,14 +232,15 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clock_pins] macro clock pins to connect"
 
 # Hang each macro pin on the nearest early leaf through a buffer chain
-# Only leaves that arrive at least one buffer delay before the registers'
-# mean are taken. Buffers are then added in series until the pin arrives
+# Only leaves that arrive at least 60 ps before the registers' mean are
+# taken, because the first buffer and its wire to a macro pin took up to
+# 80 ps. Buffers are then added in series until the pin arrives
 # within one buffer delay of that mean, so the macros see the register
 # tree's latency.
 set early_leaves {}
 foreach leaf $leaves {
   set time [clock_arrival [$leaf getName]/Y]
-  if {$time ne "" && $time < $target - 15.0} {
+  if {$time ne "" && $time < $target - 60.0} {
     lappend early_leaves $leaf
   }
 }

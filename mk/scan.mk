@@ -1,8 +1,8 @@
 # Scan shift and four-state reset checks
 
 SCAN_OUT := build/scan
-NETLIST ?= build/flow/results/asap7/l2_slice/base/6_final.v
-SYNTH_NETLIST ?= build/flow/results/asap7/l2_slice/base/1_2_yosys.v
+NETLIST ?= $(FLOW_RESULTS)/6_final.v
+SYNTH_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 
 .PHONY: scan-shift scan-shift-case scan-enable-case xcheck xcheck-case
 

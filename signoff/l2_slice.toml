@@ -3,10 +3,14 @@ include = "signoff/l2_slice.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's folder; -D flow=FOLDER judges another run
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/l2_slice/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/l2_slice/base/6_final.odb"
-gds = "build/flow/results/asap7/l2_slice/base/6_final.gds"
+synth = "$flow/results/asap7/l2_slice/base/1_2_yosys.v"
+odb = "$flow/results/asap7/l2_slice/base/6_final.odb"
+gds = "$flow/results/asap7/l2_slice/base/6_final.gds"
 
 # Modes
 [[mode]]
