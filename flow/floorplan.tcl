@@ -197,8 +197,8 @@ set center_x [expr {($core_x0 + $core_x1) / 2.0}]
 set north_row_top [expr {$north_row_y + $data_height}]
 
 # Spread a list of pins evenly over a stretch of one die edge, on M5 at the
-# south and north and on M4 at the west and east
-proc spread_pins {names side from to} {
+# south and north and on M4, or the layer given, at the west and east
+proc spread_pins {names side from to {side_layer M4}} {
   set die [[ord::get_db_block] getDieArea]
   set die_x1 [expr {[$die xMax] / 1000.0}]
   set die_y1 [expr {[$die yMax] / 1000.0}]
@@ -214,7 +214,7 @@ proc spread_pins {names side from to} {
     if {$side in {south north}} {
       place_pin -pin_name $name -layer M5 -location $location -pin_size {0.024 0.192} -force_to_die_boundary
     } else {
-      place_pin -pin_name $name -layer M4 -location $location -pin_size {0.192 0.024} -force_to_die_boundary
+      place_pin -pin_name $name -layer $side_layer -location $location -pin_size {0.192 0.024} -force_to_die_boundary
     }
     set position [expr {$position + $step}]
   }
@@ -237,9 +237,12 @@ spread_pins [dict get $pins rsp] south [expr {$center_x + 8}] [expr {$core_x1 - 
 spread_pins [dict get $pins fill] north [expr {$core_x0 + 2}] [expr {$center_x - 2}]
 spread_pins [dict get $pins evict] north [expr {$center_x + 2}] [expr {$core_x1 - 2}]
 
-# Place the pass-through at the north row height
-spread_pins [lsearch -all -inline [dict get $pins pt] pt_in*] west $north_row_y $north_row_top
-spread_pins [lsearch -all -inline [dict get $pins pt] pt_out*] east $north_row_y $north_row_top
+# Place the pass-through at the north row height, on M6
+# The row's macros block M1 to M4, and on M4 the 528 wires of each side
+# crowded into the 5 um edge strip (run 06 overflowed there first). On M6
+# they cross over the row.
+spread_pins [lsearch -all -inline [dict get $pins pt] pt_in*] west $north_row_y $north_row_top M6
+spread_pins [lsearch -all -inline [dict get $pins pt] pt_out*] east $north_row_y $north_row_top M6
 
 # Place the bus clock, its reset and chain 7 beside the central channel
 set channel_y [expr {$south_row_y + $data_height}]
