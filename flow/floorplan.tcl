@@ -214,7 +214,8 @@ proc spread_pins {names side from to {side_layer M4}} {
     if {$side in {south north}} {
       place_pin -pin_name $name -layer M5 -location $location -pin_size {0.024 0.192} -force_to_die_boundary
     } else {
-      place_pin -pin_name $name -layer $side_layer -location $location -pin_size {0.192 0.024} -force_to_die_boundary
+      set pin_size [expr {$side_layer eq "M6" ? {0.256 0.032} : {0.192 0.024}}]
+      place_pin -pin_name $name -layer $side_layer -location $location -pin_size $pin_size -force_to_die_boundary
     }
     set position [expr {$position + $step}]
   }
