@@ -508,14 +508,17 @@ Scan and clock gating
 
 Each register bank has an integrated clock gate (``ICGx1_ASAP7_75t_R``
 behind the ``l2_clock_gate`` wrapper) with ``scan_en`` on its test enable.
-The flow inserts scan and stitches 8 chains, and
-the 8,834 flip-flops on ``core_clk`` after synthesis (the RTL has 8,835, see Sizes, and synthesis merges one pair of equal registers) are spread over
-chains 0 to 6.
+Before the clock tree is built, the flow swaps each gate for
+``ICGx2_ASAP7_75t_SL``, whose enable setup at SS is 35 ps against 57 ps,
+because several enables come from ports late in the cycle. The flow
+inserts scan and stitches 8 chains, and the 9,094 flip-flops on
+``core_clk`` after synthesis (the RTL has 9,095, see Sizes, and synthesis
+merges one pair of equal registers) are spread over chains 0 to 6.
 
 =======  ========  ================  ===============
 Chain    Clock     Flip-flops        Pins
 =======  ========  ================  ===============
-0 to 6   core_clk  about 1,262 each  south
+0 to 6   core_clk  about 1,299 each  south
 7        bus_clk   1,058             west in, east out
 =======  ========  ================  ===============
 
@@ -721,8 +724,15 @@ SRAM inputs need about 50 ps of hold at all corners, which takes about 3
 hold buffers on each macro input. The macros have 3,048 inputs besides
 their clocks (16 x 138 on the data macros, 4 x 73 on the tag macros, 2 x
 142 on the state register files and 264 on the overflow macro), so about
-9,000 hold buffers are placed, most of them in the pair channels. Hold buffers use RVT or
+9,000 hold buffers were planned, most of them in the pair channels. Hold buffers use RVT or
 LVT cells, because SLVT cells are limited to 32% of the instances.
+
+The scan steps and the input ports need hold buffers too. A step from one
+flip-flop's QN to the next SI has no logic, and an input's minimum delay is
+zero at the registers' mean arrival. The flow repairs hold to a margin of
+5 ps, and the ECO stage repairs what the extracted parasitics show after
+routing. With a margin of 20 ps, run 06 placed 13,175 hold buffers and
+crowded the west end of the north row. Run 07 placed 3,732.
 
 Sizes
 -----
@@ -762,11 +772,11 @@ Sizes
 The estimate is about 45,000 placed cells, which take about 6,100 um2,
 against about 50,000 planned for the slice.
 
-The RTL has 9,893 flip-flops at an ``OVERFLOW_DEPTH`` of 16, counted by
+The RTL has 10,153 flip-flops at an ``OVERFLOW_DEPTH`` of 16, counted by
 Yosys after ``proc``, before synthesis. The table gives them by module.
-The total is about 200 above the plan. The MSHRs and the two links hold
-4,035 of them against 3,200 planned, mostly in the evict queue and the
-registered outputs of the evict link.
+The total is about 450 above the plan. The MSHRs and the two links hold
+4,295 of them against 3,200 planned, mostly in the evict queue, the
+registered outputs of the evict link and the fill link's input stage.
 
 .. list-table:: Flip-flops in the RTL
    :header-rows: 1
@@ -800,8 +810,8 @@ registered outputs of the evict link.
      - write-beat buffer (2,048), fill bypass, M and response registers
      - 2,876
    * - ``l2_fill_link``
-     - 8 line-buffer beats, flags, credits
-     - 2,081
+     - input stage, 8 line-buffer beats, flags, credits
+     - 2,341
    * - ``l2_evict_link``
      - evict queue, 4 write-back beats, link registers, credits
      - 1,644
@@ -813,7 +823,7 @@ registered outputs of the evict link.
      - 4
    * - total
      -
-     - 9,893
+     - 10,153
 
 ``OVERFLOW_DEPTH`` sets the number of overflow entries, from 16 to 32, and
 it moves area the most. The plan's estimate stayed below 50,000 cells even

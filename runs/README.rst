@@ -61,3 +61,13 @@ Every figure rests on the typical-only SRAM views and is an estimate.
      - not run
      - 66,223 after the tree
      - not measured
+   * - `06-hold-and-pins <06-hold-and-pins/record.rst>`_
+     - ``cbfc46b``
+     - global route, stopped after 32 extra iterations
+     - -38.7 ps after the tree (flow repair; both clocks)
+     - -46.7 ps (own session, platform clock wire estimate)
+     - -53.3 ps after the tree, 13,175 hold buffers
+     - 23,893 without rip-up (own session)
+     - not run
+     - 68,333 standard cells with taps after the tree
+     - 8,661
