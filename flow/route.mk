@@ -1,11 +1,13 @@
 # Fagnano-L2 routing and finish settings
 
 # Global routing
-# The flow's repair after global routing reroutes incrementally, which ran
-# for over 40 minutes without ending (run 03). Slew and timing are repaired
-# instead in the ECO stage, on the routed database with extracted
-# parasitics.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/grt_pre.tcl
+# The stage runs flow/global_route.tcl in place of the flow's script. That
+# script's repair after global routing reroutes incrementally, which ran for
+# over 40 minutes without ending (run 03), and its later incremental
+# reroutes stop on the overflow that the first route leaves (run 07). Slew
+# and timing are repaired in the ECO stage instead, on the routed database
+# with extracted parasitics. ASAP7 has no antenna rules, so no diodes are
+# needed.
 
 # Let global routing end with the overflow that it cannot clear
 # In run 07, 290 overflowing edges at the west end of the north row were
@@ -13,8 +15,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/grt_pre.tcl
 # input buffers and stage 1. The detailed router clears such spots, and its
 # violations are judged at sign-off.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Final report

@@ -31,7 +31,7 @@ FLOW_SYNTH_INPUTS = $(FLOW_VERILOG_FILES) $(FLOW_ROOT)/flow/constraints/func.sdc
 FLOW_FLOORPLAN_INPUTS = $(FLOW_ROOT)/flow/floorplan.tcl $(FLOW_ROOT)/flow/pdn.tcl $(FLOW_ROOT)/flow/scan.tcl
 FLOW_PLACE_INPUTS = $(FLOW_ROOT)/flow/scan.tcl $(FLOW_ROOT)/flow/place_repair.tcl
 FLOW_CTS_INPUTS = $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_post.tcl
-FLOW_GRT_INPUTS = $(FLOW_ROOT)/flow/route.mk $(FLOW_ROOT)/flow/grt_pre.tcl
+FLOW_GRT_INPUTS = $(FLOW_ROOT)/flow/route.mk $(FLOW_ROOT)/flow/grt_pre.tcl $(FLOW_ROOT)/flow/global_route.tcl
 FLOW_ECO_INPUTS = $(FLOW_ROOT)/flow/eco.tcl
 FLOW_FINISH_INPUTS = $(FLOW_ROOT)/flow/final_pre.tcl
 
@@ -112,10 +112,12 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.md5 $(FLOW_RESULTS)/3_place.odb
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 
-# Global routing with repair and antenna diodes
+# Global routing, by the project's own script
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.md5 $(FLOW_RESULTS)/4_cts.odb
 	@echo "flow: global route"
-	$(FLOW_ORFS) do-5_1_grt
+	rm -f $@
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	@test -f $@
 
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 
