@@ -85,7 +85,7 @@ dict for {name places} $after {
   }
 }
 puts "eco: $changed nets to route again"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # Route the changed nets
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1]
