@@ -17,5 +17,12 @@
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# Detailed routing
+# In run 07 the violations fell from 28,446 to 298 by the 6th iteration and
+# then stayed near 280, all in the west strip of the north row, where more
+# iterations cannot make room. The rest is left to the ECO and is judged at
+# sign-off.
+export DETAILED_ROUTE_END_ITERATION = 10
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/final_pre.tcl
