@@ -12,13 +12,14 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-# Design-rule misses: slew, capacitance and fanout at every corner
+# Count slew and capacitance misses at every corner
+# Fanout is left out: no limit is set, and OpenSTA's fanout count crashed on
+# the routed database of run 07.
 proc rule_misses {} {
-  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-    + [sta::max_fanout_violation_count]}]
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 set misses [rule_misses]
-puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew, capacitance or fanout misses" \
+puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" \
   [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $misses]
 
 # Repair only when something fails
@@ -93,6 +94,6 @@ detailed_route {*}$route_args
 
 # Time the result
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts [format "eco: after, setup %.1f ps, hold %.1f ps, %d slew, capacitance or fanout misses" \
+puts [format "eco: after, setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] [rule_misses]]
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -71,3 +71,13 @@ Every figure rests on the typical-only SRAM views and is an estimate.
      - not run
      - 68,333 standard cells with taps after the tree
      - 8,661
+   * - `07-first-route <07-first-route/record.rst>`_
+     - ``c24b285`` to ``0e38789``
+     - detailed route and GDS; the ECO stopped after its first timing
+     - +0.1 ps after the tree; +71.9 ps extracted after routing (ECO session); -300 ps at sign-off
+     - included in the sign-off figure
+     - +5.0 ps after the tree, 3,732 hold buffers; -85.5 ps extracted (ECO session); -232 ps at sign-off
+     - 356 after 10 extra iterations, all in the west strip
+     - 246 router violations; signoff drc fails 6 rules
+     - 67,875 standard cells with taps after the tree
+     - 8,548 after the tree

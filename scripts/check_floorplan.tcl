@@ -180,7 +180,8 @@ if {$misplaced > 0} {
 }
 
 # Check the routing layers
-# Signals use M1 to M7 and the supply pins are on M8 and M9.
+# Signals use M1 to M7 and the supply pins are on M8 and M9. The layers of
+# routed wires are judged by signoff's routing check.
 set config [read [open $::env(CHECK_CONFIG)]]
 if {![regexp -line {^export MAX_ROUTING_LAYER\s*=\s*(\S+)} $config -> top_layer] || $top_layer ne "M7"} {
   fail "the flow's MAX_ROUTING_LAYER is not M7"
@@ -197,18 +198,9 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    foreach shape [[$net getWire] getShapes] {
-      if {[$shape isVia] == 0 && [scan [[$shape getTechLayer] getName] M%d] > 7} {
-        incr high_pins
-      }
-    }
-  }
-}
-puts "check_floorplan: routing layer limit M7, $high_pins pins or wires out of their layers"
+puts "check_floorplan: routing layer limit M7, $high_pins pins out of their layers"
 if {$high_pins > 0} {
-  fail "$high_pins pins or wires are out of their layers"
+  fail "$high_pins pins are out of their layers"
 }
 
 # Follow a net through buffers and inverters to the SI pins and scan ports it

@@ -45,11 +45,14 @@ from = ["core_rst_n", "bus_rst_n"]
 modes = ["func"]
 reason = "each reset pin is asynchronous and enters a two-flop synchronizer of its own clock, on both edges"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "bus_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flip-flops are chain stages fed through their scan inputs, and the tester holds both reset pins inactive"
+# In shift the tester drives both reset pins as synchronous inputs, and the
+# shift SDC gives them input delays, so no crossing starts there.
+
+# The request's byte offset within a beat is ignored by the slice
+[[allow]]
+what = "unread_input"
+names = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]"]
+reason = "a request addresses whole 32-byte beats, and the Slice interface says that req_addr[4:0] are ignored"
 
 # Scan
 [[inserted]]
@@ -63,11 +66,9 @@ reason = "scan flip-flops are swapped in and the eight chains stitched after syn
 # specification's power less the Liberty share. That share is taken here
 # from the clock pins alone (1.345 pJ an edge at 900 MHz, 2.421 mW a clock
 # pin), because the clocks run every cycle. The tag macro and the state
-# register file reach more than their 2 mW from Liberty alone and get
-# nothing. The figures are corrected from signoff's power per instance once
+# register file reach more than their 2 mW from Liberty alone, so they get
+# no entry. The figures are corrected from signoff's power per instance once
 # the workload has run on the final layout.
 [power]
 macro_mw.fakeram_256x128 = 2.079
 macro_mw.fakeram7_64x256 = 2.079
-macro_mw.fakeram7_128x64 = 0.0
-macro_mw.fakeregfile_64x64 = 0.0

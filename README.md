@@ -7,42 +7,45 @@ the packet buffer's 528-bit bus from west to east on a clock of its own. It
 is implemented in ASAP7 for 900 MHz on `core_clk` and 1.0 GHz on `bus_clk`,
 with 23 SRAM macros and about 50,000 placed cells.
 
-<img src="runs/04-gate-enable/cts.png" width="240" alt="Slice after the clock tree: two rows of eight data macros around the central channel, with tags, state and overflow macros in the south band">
+<img src="runs/07-first-route/cts.png" width="240" alt="Slice after the clock tree in run 07: two rows of eight data macros around the central channel, with tags, state and overflow macros in the south band">
 
-The design is **not signed off**. The flow runs through the clock tree and
-global routing (runs 03 and 04). The full `signoff run` in both modes has
-not been made, and the RTL is not frozen, because the clock-gate enables of
-the fill link and the pass-through still come from ports (see Open items).
+The design is **not signed off**. The RTL is frozen at commit `225e399`:
+from here on an RTL change needs a reason from a report, a review or a
+failing test. Run 07 took the frozen RTL through the clock tree with setup
+and hold met in the flow's view, and through global and detailed routing,
+but the west end of the north row is overfull, and the routes there break
+timing and leave router violations (see Open items). The full `signoff
+run` on a final layout has not been made yet.
 
 ## Targets and measured results
 
-The bench figures come from `make ci` on a clean clone of commit `fd37e8d`
-(run 02 in `runs/`) and were unchanged by `signoff run --only
-design,bench,coverage,mutants` on commit `e5810d2`, the mutants figure from
-commit `dc2bd49`. The flow figures come from run 04 (commit `e5810d2`,
-stopped after the clock tree) and, for global routing, from run 03 (commit
-`9c7c7e4`). Flow figures rest on the typical-only SRAM views, so they are
-estimates. The slice is one flat level, so the timing that signoff reports
-on it is the flat timing.
+The bench, coverage and mutant figures come from `signoff run --only
+design,bench,coverage,mutants` on the frozen RTL (commit `225e399`), and
+`make ci` passed on a clean clone of commit `c24b285`. The flow figures
+come from run 07 (commits `c24b285` to `0e38789`, see its record). Flow
+figures rest on the typical-only SRAM views, so they are estimates. The
+slice is one flat level, so the timing that signoff reports on it is the
+flat timing.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | hit-stream throughput | at least 28.8 GB/s | 28.803 GB/s | bench, `+test=workload` |
 | read-hit latency | at most 7 cycles | 7 in every run | bench, all runs |
 | locked lines evicted | none | 0 in every run | bench, all runs |
-| line and branch coverage | 90% | 100% and 100% | signoff coverage |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | signoff mutants, commit `dc2bd49` |
-| setup at SS, 5% OCV (core_clk 1.111 ns, bus_clk 1.000 ns) | no negative slack | WNS -87.7 ps, TNS -5.7 ns after the clock tree (fill link and pass-through clock-gate enables) | run 04 |
-| hold at FF, 8 ps | no negative slack | WNS -36.3 ps after the clock tree (scan paths), 8,598 hold buffers | run 04 |
-| scan shift | 100 MHz | not timed yet | |
-| clock-pin slew, port registers near the mean | 60 ps at TT; 5% or 30 ps | not measured by signoff yet; core_clk registers 472 to 552 ps at SS (mean 525) | run 04 |
-| placed cells | about 50,000 (limit 100,000) | 50,011 placed (44,763 at synthesis), 66,223 after the clock tree and its repair | run 04 |
-| SLVT share | at most 32% of instances | 16.9% of standard cells after the clock tree | run 04 |
-| outline | about 1.6:1 at 50% | 202.8 x 324.5 um core, 1.60, 53.9% after the clock tree | run 04 |
-| scan chains | 8, none mixing clocks | 7 x 1,262 on core_clk, 1 x 1,058 on bus_clk; all shift in simulation of run 03's clock-tree netlist | run 03 |
-| pin sides, macro orientation, layers M1 to M7 | as the floorplan | held by `check_floorplan` after the clock tree | run 04 |
-| routing | no overflow, no DRC | global route with no overflow; detailed route not reached | run 03 |
-| static IR drop | 3% per rail | not run | |
+| line and branch coverage | 90% | 100% (847 lines) and 100% (326 branches) | signoff coverage |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | signoff mutants |
+| setup at SS, 5% OCV (core_clk 1.111 ns, bus_clk 1.000 ns) | no negative slack | +0.1 ps after the clock tree and its repair; -300 ps at signoff on the routed layout (2,146 endpoints) | run 07 |
+| hold at FF, 8 ps | no negative slack | +5.0 ps after the clock tree (3,732 hold buffers); -153 ps at FF and -232 ps at SS at signoff, on pass-through scan steps whose clocks detour round the west strip | run 07 |
+| scan shift | 100 MHz | not timed by signoff yet | |
+| clock-pin slew, port registers near the mean | 60 ps at TT; 5% or 30 ps | not measured by signoff yet; core_clk registers 482 to 556 ps at SS (mean 533) after the tree | run 07 |
+| placed cells | about 50,000 (limit 100,000) | 43,193 at synthesis, 48,310 cells on rows after placement (`signoff --early`), 67,875 standard cells with taps after the clock tree | run 07 |
+| SLVT share | at most 32% of instances | 19.5% of standard cells in the final database | run 07 |
+| outline | about 1.6:1 at 50% | 202.7 x 324.3 um core, 1.60, 52.5% after the clock tree | run 07 |
+| scan chains | 8, none mixing clocks | 7 x about 1,299 on core_clk, 1 x 1,058 on bus_clk; all shift in simulation of the final netlist | run 07 |
+| pin sides, macro orientation, layers M1 to M7 | as the floorplan | held by `check_floorplan` after placement | run 07 |
+| routing | no overflow, no DRC | 356 overflowing edges after global routing and 246 detailed-routing violations, all in the west strip of the north row; signoff drc fails 6 rules and lvs finds 32 shorts there | run 07 |
+| signoff on the final layout | SIGNOFF PASS | not passed: slack, electrical, drc and lvs fail (see `signoff/pending`); placement, grid, macros, structure, crossings, corners, parasitics, sdc, constrained and exceptions pass | run 07, without its ECO |
+| static IR drop | 3% per rail | not judged yet (the flow's own report: 1.93% worst) | run 07 |
 | no 256x256 macro | none in any netlist or DEF | none (`check_no_256x256`) | run 02 |
 
 ## Using the repository
@@ -88,20 +91,24 @@ floorplan, scan, layer and SLVT targets.
 
 ## Open items
 
-- Setup misses by 87.7 ps after the clock tree on the clock-gate enables of
-  the fill link's line-buffer slots, which decode `fill_valid`, `fill_mshr`
-  and `fill_beat`, and by 25.4 ps on the pass-through's stage-1 gates,
-  enabled by the sideband of `pt_in`. Each gate's clock arrives some 250 ps
-  before the registers' mean. The write-beat buffer had the same fault and
-  now takes its enable from registers (run 04 gives it 56.8 ps of slack).
-  The other two need RTL changes, so the RTL is not frozen yet.
-- Hold misses by 36.3 ps after the clock tree, mostly on scan paths between
-  gated groups that the clock script balances at the slow corner only.
-- Global routing needed 25 extra iterations in run 03 because of the north
-  band over the fill link and the write-beat buffer.
-- Detailed routing, the ECO stage on the routed database, GDS, the hand-off
-  views from the final database and the full `signoff run` in both modes
-  have not been run. DRC, LVS, IR drop, power and the scan shift on the
-  final netlist are therefore open, and `signoff/pending` has no rows yet.
+- The west end of the north row is overfull. The 5 um strip between the
+  west edge and the first north-row macro holds the pass-through's 528
+  input buffers, much of stage 1 and their hold buffers, besides a tap at
+  each end of every row. Global routing leaves 356 overflowing edges there,
+  detailed routing about 280 violations, and the clock nets that detour
+  round it break setup and hold by more than 200 ps on the global routes.
+  Stage 1 and its buffers need room away from the strip (for example
+  placement blockages over the strips beside both macro rows) before the
+  next run.
+- Run 07's ECO stage stopped after its first timing (setup +71.9 ps, hold
+  -85.5 ps on the extracted routes), so its layout was finished without
+  the ECO and judged by `signoff run` in groups. Every failing item stands
+  in `signoff/pending`. Not judged yet: gatesim, equiv, rtl, routing,
+  clocks, power, IR drop and the project group. A whole run on one final
+  layout has not been made.
+- The flow's own global-route script reroutes incrementally without its
+  first route's arguments, so the stage runs `flow/global_route.tcl`, and
+  the ECO stage repairs slew, capacitance, fanout, setup and hold on the
+  routed database instead. The ECO stage has not yet run to its end.
 - The flow reads the typical-only SRAM views, so every flow figure is an
   estimate.
