@@ -144,12 +144,18 @@ not fail:
        mode's reset entry, which matched nothing, was removed
    * - corners, parasitics, sdc, constrained, exceptions
      - pass
+   * - power, ir
+     - pass: 122.2 mW (99.2 mW in the macros), static drop 1.29% (9.0 mV).
+       The macros' power is only what Liberty and the configuration state,
+       so both are estimates.
    * - own checks
      - scan shift through all 8 chains of ``6_final.v`` (139 s),
        ``check_floorplan`` on ``6_final.odb`` (SLVT 19.5%, utilization
        53.0%), ``check_no_256x256`` and ``make views``: pass
 
-Items that failed stand in ``signoff/pending``:
+Items that failed stand in ``signoff/pending``. The router's checker
+(routing) also fails, with 66 shorts and spacing, end-of-line and cut
+markers, all at x 8 to 10 um, y 230 to 265 um:
 
 .. code-block:: text
 
@@ -170,11 +176,11 @@ every DRC marker lies in the west strip. The slew misses are the clock
 gate enables that fan out across whole banks, which the ECO's design
 repair was to mend.
 
-Not run in this run: the bench on the netlists (gatesim), equivalence and
-the RTL match, routing (the router's checker was still running when the
-record was written), clocks, power and IR drop (the first attempt stopped
-on a configuration fault, macro power entries of zero, since removed), and
-the project group. The run cannot be signed off.
+Not judged in this run: the bench on the netlists (gatesim), equivalence
+and the RTL match, the project group, and clocks, which was still
+running when the record was written. The first power attempt stopped
+on a configuration fault (macro power entries of zero), since removed. The
+run cannot be signed off.
 
 Next
 ----

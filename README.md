@@ -44,8 +44,8 @@ flat timing.
 | scan chains | 8, none mixing clocks | 7 x about 1,299 on core_clk, 1 x 1,058 on bus_clk; all shift in simulation of the final netlist | run 07 |
 | pin sides, macro orientation, layers M1 to M7 | as the floorplan | held by `check_floorplan` after placement | run 07 |
 | routing | no overflow, no DRC | 356 overflowing edges after global routing and 246 detailed-routing violations, all in the west strip of the north row; signoff drc fails 6 rules and lvs finds 32 shorts there | run 07 |
-| signoff on the final layout | SIGNOFF PASS | not passed: slack, electrical, drc and lvs fail (see `signoff/pending`); placement, grid, macros, structure, crossings, corners, parasitics, sdc, constrained and exceptions pass | run 07, without its ECO |
-| static IR drop | 3% per rail | not judged yet (the flow's own report: 1.93% worst) | run 07 |
+| signoff on the final layout | SIGNOFF PASS | not passed: slack, electrical, routing, drc and lvs fail (see `signoff/pending`); placement, grid, macros, structure, crossings, corners, parasitics, sdc, constrained, exceptions, power and ir pass | run 07, without its ECO |
+| static IR drop | 3% per rail | 1.29% (9.0 mV) at 122.2 mW, of which 99.2 mW in the macros; an estimate, since the macros' power is what Liberty and the configuration state | run 07, signoff ir and power |
 | no 256x256 macro | none in any netlist or DEF | none (`check_no_256x256`) | run 02 |
 
 ## Using the repository
@@ -103,8 +103,8 @@ floorplan, scan, layer and SLVT targets.
 - Run 07's ECO stage stopped after its first timing (setup +71.9 ps, hold
   -85.5 ps on the extracted routes), so its layout was finished without
   the ECO and judged by `signoff run` in groups. Every failing item stands
-  in `signoff/pending`. Not judged yet: gatesim, equiv, rtl, routing,
-  clocks, power, IR drop and the project group. A whole run on one final
+  in `signoff/pending`. Not judged yet: gatesim, equiv, rtl, clocks and
+  the project group. A whole run on one final
   layout has not been made.
 - The flow's own global-route script reroutes incrementally without its
   first route's arguments, so the stage runs `flow/global_route.tcl`, and
