@@ -177,8 +177,9 @@ gate enables that fan out across whole banks, which the ECO's design
 repair was to mend.
 
 Not judged in this run: the bench on the netlists (gatesim), equivalence
-and the RTL match, the project group, and clocks, which was still
-running when the record was written. The first power attempt stopped
+and the RTL match, and the project group. Clocks fail on port skew: the port registers
+stand up to 100 ps (core_clk) and 264 ps (bus_clk, stage 1 in the west
+strip) from the mean at SS, against 56 and 50 ps. The first power attempt stopped
 on a configuration fault (macro power entries of zero), since removed. The
 run cannot be signed off.
 

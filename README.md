@@ -37,14 +37,14 @@ flat timing.
 | setup at SS, 5% OCV (core_clk 1.111 ns, bus_clk 1.000 ns) | no negative slack | +0.1 ps after the clock tree and its repair; -300 ps at signoff on the routed layout (2,146 endpoints) | run 07 |
 | hold at FF, 8 ps | no negative slack | +5.0 ps after the clock tree (3,732 hold buffers); -153 ps at FF and -232 ps at SS at signoff, on pass-through scan steps whose clocks detour round the west strip | run 07 |
 | scan shift | 100 MHz | not timed by signoff yet | |
-| clock-pin slew, port registers near the mean | 60 ps at TT; 5% or 30 ps | not measured by signoff yet; core_clk registers 482 to 556 ps at SS (mean 533) after the tree | run 07 |
+| clock-pin slew, port registers near the mean | 60 ps at TT; 5% or 30 ps | port skew fails: core_clk registers up to 100 ps and bus_clk up to 264 ps from the mean at SS after routing (482 to 556 ps, mean 533, after the tree) | run 07, signoff clocks |
 | placed cells | about 50,000 (limit 100,000) | 43,193 at synthesis, 48,310 cells on rows after placement (`signoff --early`), 67,875 standard cells with taps after the clock tree | run 07 |
 | SLVT share | at most 32% of instances | 19.5% of standard cells in the final database | run 07 |
 | outline | about 1.6:1 at 50% | 202.7 x 324.3 um core, 1.60, 52.5% after the clock tree | run 07 |
 | scan chains | 8, none mixing clocks | 7 x about 1,299 on core_clk, 1 x 1,058 on bus_clk; all shift in simulation of the final netlist | run 07 |
 | pin sides, macro orientation, layers M1 to M7 | as the floorplan | held by `check_floorplan` after placement | run 07 |
 | routing | no overflow, no DRC | 356 overflowing edges after global routing and 246 detailed-routing violations, all in the west strip of the north row; signoff drc fails 6 rules and lvs finds 32 shorts there | run 07 |
-| signoff on the final layout | SIGNOFF PASS | not passed: slack, electrical, routing, drc and lvs fail (see `signoff/pending`); placement, grid, macros, structure, crossings, corners, parasitics, sdc, constrained, exceptions, power and ir pass | run 07, without its ECO |
+| signoff on the final layout | SIGNOFF PASS | not passed: slack, electrical, clocks (port skew), routing, drc and lvs fail (see `signoff/pending`); placement, grid, macros, structure, crossings, corners, parasitics, sdc, constrained, exceptions, power and ir pass | run 07, without its ECO |
 | static IR drop | 3% per rail | 1.29% (9.0 mV) at 122.2 mW, of which 99.2 mW in the macros; an estimate, since the macros' power is what Liberty and the configuration state | run 07, signoff ir and power |
 | no 256x256 macro | none in any netlist or DEF | none (`check_no_256x256`) | run 02 |
 
@@ -103,8 +103,8 @@ floorplan, scan, layer and SLVT targets.
 - Run 07's ECO stage stopped after its first timing (setup +71.9 ps, hold
   -85.5 ps on the extracted routes), so its layout was finished without
   the ECO and judged by `signoff run` in groups. Every failing item stands
-  in `signoff/pending`. Not judged yet: gatesim, equiv, rtl, clocks and
-  the project group. A whole run on one final
+  in `signoff/pending`. Not judged yet: gatesim, equiv, rtl and the
+  project group. A whole run on one final
   layout has not been made.
 - The flow's own global-route script reroutes incrementally without its
   first route's arguments, so the stage runs `flow/global_route.tcl`, and
