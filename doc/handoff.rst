@@ -109,7 +109,7 @@ Abstract
 The abstract is written by ``write_abstract_lef -bloat_occupied_layers``,
 which covers every layer that the slice uses with one obstruction over the
 whole outline. Signals fill M2 to M7 over the macros and the logic alike,
-and the pass-through bus takes M6 across the north row, so the gaps between
+and the pass-through bus takes M4 and M6 across the north band, so the gaps between
 the slice's shapes are of no use to the chip's router. The cover keeps the
 router away from wires that the abstract would otherwise have to list shape
 by shape, which takes about 100,000 rectangles already at placement. M8 and

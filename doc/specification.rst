@@ -573,17 +573,17 @@ gives a width of sqrt(64,082 / 1.6) = 200 um and a height of 320 um.
 
                  north edge: fill_*, evict_*
             +--------------------------------------------------------+
-            | north band (55 um): fill input, MSHR line buffers,     |
+   pt_in -> | 1 north band (55 um): fill input, MSHR line buffers  2 | -> pt_out
             |   evict buffer, link control                           |
             |--+--------------------------------------------------+--|
-            |  | [w4 | w4]  [w5 | w5]  [w6 | w6]  [w7 | w7]       |  |
-   pt_in -> | 1| north data row (84 um), pass-through on M6       |2 | -> pt_out
+            |//| [w4 | w4]  [w5 | w5]  [w6 | w6]  [w7 | w7]       |//|
+            |//| north data row (84 um)                           |//|
             |  +--------------------------------------------------+  |
             | central channel (22 um): way mux, M register,          |
             |   write-beat and fill-bypass distribution              |
             |  +--------------------------------------------------+  |
-            |  | [w0 | w0]  [w1 | w1]  [w2 | w2]  [w3 | w3]       |  |
-            |  | south data row (84 um)                           |  |
+            |//| [w0 | w0]  [w1 | w1]  [w2 | w2]  [w3 | w3]       |//|
+            |//| south data row (84 um)                           |//|
             |--+--------------------------------------------------+--|
             | south band (75 um): tags x4, state x2, overflow data,  |
             |   request window, T, C and L logic, CAM, MSHR control  |
@@ -602,8 +602,15 @@ central channel and the address, enable and clock pins face the south band.
 North-row macros keep ``rd_out`` at the bottom, next to the channel. The
 overflow macro sits at the top of the south band, under the middle of the
 south row, beside the tag and state macros. Pass-through stage 1 sits in the
-west strip and the west end of the north band (marked 1), and stage 2
-likewise in the east (marked 2).
+west end of the north band (marked 1), and stage 2 in its east end (marked
+2). The edge strips beside the rows (marked //) hold no cells.
+
+The edge strips are placement blockages beside both data rows. Their rows
+are about 3 um wide once the macro halo is taken off, and cells there have
+only the M5 to M7 tracks over the macro beside them for their wires. In run
+07 the placer filled the north row's west strip with the pass-through's
+input buffers, stage 1 and their hold buffers, and global routing overflowed
+on 356 edges there; the strips are blocked from run 08 on.
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -626,9 +633,14 @@ likewise in the east (marked 2).
      - ``pt_out``, ``scan_out[7]``
      - 529
 
-``pt_in`` and ``pt_out`` sit at the height of the north row. On alternate
-M6 tracks (pitch 64 nm) the 528 bus pins take 68 um of the 84 um row
-height.
+``pt_in`` and ``pt_out`` sit at the height of the north band, even bits on
+M4 and odd bits on M6, so that each layer takes every other bit at about
+0.2 um over the band's 54 um. Run 07 had them at the north row's height
+on M6: each side's 528 wires then reached their buffers and stage through
+the tracks over the row's end macro, and the buffers and stages crowded
+into the edge strip; with the strips blocked they filled the row's first
+pair channel instead (run 08's first placement). Beside the band the bus
+enters and leaves on the band's own tracks.
 
 Routing and power grid
 ----------------------
@@ -637,14 +649,18 @@ Signals use M1 to M7, and M8 and M9 carry only power. The macros block M1 to
 M4, so the way mux gathers its 2,304 read bits (16 x 128 from the data
 macros and 256 from the overflow macro) vertically on M5 and M7 in and
 beside the pair channels. The central channel runs on M4 and M6, and the
-pass-through takes M6 over the north row, away from the central channel.
+pass-through runs through the north band, away from the central channel.
 Over the south row, about 6,500 vertical M5 and M7 tracks (pitches of 48
-and 64 nm) carry about 2,600 nets. Over the north row, M6 has about 1,300 tracks
-(84 um / 64 nm) for the 528 bus wires and the straps.
+and 64 nm) carry about 2,600 nets. Between the stages, the 528 bus wires cross the
+north band on M4 and M6, which offer about 1,100 and 850 tracks over its
+height (48 and 64 nm pitches) before the straps.
 
 The grid has M1 and M2 rails, M5 and M6 straps over the logic, M7 straps
 over the macros down to their M4 pins, and M8 and M9 straps that are the
-supply pins of the block. By the figures of the specification, the macros
+supply pins of the block. The M7 straps over a macro stand 0.8 um from its
+edge and then every 4 um, so that none hangs past the end of the macro's M4
+stripes: a via stack clipped there breaks the deck's M5 width rule, which
+run 07 showed on the overflow macro. By the figures of the specification, the macros
 draw 88.5 mW at full rate (17 x 4.5 mW for the data and overflow macros
 and 6 x 2 mW for the tag and state macros). With an estimated 50 mW of logic, the
 slice draws about 139 mW, or about 2.2 W/mm2 over the 0.064 mm2 core. The
@@ -730,8 +746,8 @@ LVT cells, because SLVT cells are limited to 32% of the instances.
 The scan steps and the input ports need hold buffers too. A step from one
 flip-flop's QN to the next SI has no logic, and an input's minimum delay is
 zero at the registers' mean arrival. The flow repairs hold to a margin of
-5 ps, and the ECO stage repairs what the extracted parasitics show after
-routing. With a margin of 20 ps, run 06 placed 13,175 hold buffers and
+5 ps after the clock tree and again on the global routes, and the ECO stage
+repairs what the extracted parasitics show after detailed routing. With a margin of 20 ps, run 06 placed 13,175 hold buffers and
 crowded the west end of the north row. Run 07 placed 3,732.
 
 Sizes

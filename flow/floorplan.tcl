@@ -115,6 +115,26 @@ for {set index 0} {$index < 16} {incr index} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
 }
 
+# Keep cells out of the edge strips beside both data rows
+# Between the core edge and a row's first macro, the halo leaves about 3 um
+# of rows. Cells there have only the M5 to M7 tracks over the macro next to
+# them for their wires: in run 07 the placer filled the north row's west
+# strip with the pass-through's input buffers, stage 1 and their hold
+# buffers, and global routing overflowed on 356 edges there. With the
+# strips blocked, stage 1 and stage 2 sit in the ends of the north band and
+# the central channel. Each blockage spans the row's height and its halos.
+set row_x0 [expr {$core_x0 + $edge_strip}]
+set row_x1 [expr {$core_x1 - $edge_strip}]
+foreach row_y [list $south_row_y $north_row_y] {
+  set y0 [expr {round(($row_y - $halo) * $dbu)}]
+  set y1 [expr {round(($row_y + $data_height + $halo) * $dbu)}]
+  foreach {x0 x1} [list $core_x0 $row_x0 $row_x1 $core_x1] {
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] $y0 [expr {round($x1 * $dbu)}] $y1]
+    puts [format "floorplan: placement blockage %.3f %.3f %.3f %.3f" $x0 [expr {$y0 / double($dbu)}] \
+      $x1 [expr {$y1 / double($dbu)}]]
+  }
+}
+
 # Place the overflow macro
 # It sits at the top of the south band under the middle of the south row,
 # flipped about x so that rd_out faces the row and the central channel.
@@ -238,12 +258,32 @@ spread_pins [dict get $pins rsp] south [expr {$center_x + 8}] [expr {$core_x1 - 
 spread_pins [dict get $pins fill] north [expr {$core_x0 + 2}] [expr {$center_x - 2}]
 spread_pins [dict get $pins evict] north [expr {$center_x + 2}] [expr {$core_x1 - 2}]
 
-# Place the pass-through at the north row height, on M6
-# The row's macros block M1 to M4, and on M4 the 528 wires of each side
-# crowded into the 5 um edge strip (run 06 overflowed there first). On M6
-# they cross over the row.
-spread_pins [lsearch -all -inline [dict get $pins pt] pt_in*] west $north_row_y $north_row_top M6
-spread_pins [lsearch -all -inline [dict get $pins pt] pt_out*] east $north_row_y $north_row_top M6
+# Place the pass-through at the north band's height, on M4 and M6
+# At the north row's height (run 07), the 528 wires of each side had to
+# reach their input or output buffers and stage 1 or 2 through the M5 to
+# M7 tracks over the row's end macro: the buffers and stages crowded into
+# the edge strip, and with the strips blocked (run 08) into the row's first
+# pair channel. Beside the north band the bus enters and leaves on the
+# band's own tracks, and the stages sit at its west and east ends. The
+# band is about 55 um high, so the pins alternate between M4 and M6, each
+# layer taking every other bit.
+set band_y0 [expr {$north_row_top + $halo}]
+set band_y1 [expr {$core_y1 - 1.0}]
+foreach {side prefix} {west pt_in east pt_out} {
+  set names [lsearch -all -inline [dict get $pins pt] ${prefix}*]
+  set even {}
+  set odd {}
+  for {set index 0} {$index < [llength $names]} {incr index} {
+    if {$index % 2 == 0} {
+      lappend even [lindex $names $index]
+    } else {
+      lappend odd [lindex $names $index]
+    }
+  }
+  spread_pins $even $side $band_y0 $band_y1 M4
+  set half_step [expr {($band_y1 - $band_y0) / [llength $odd] / 2.0}]
+  spread_pins $odd $side [expr {$band_y0 + $half_step}] [expr {$band_y1 + $half_step}] M6
+}
 
 # Place the bus clock, its reset and chain 7 beside the central channel
 set channel_y [expr {$south_row_y + $data_height}]
