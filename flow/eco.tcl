@@ -5,11 +5,20 @@ load_design 5_2_drt.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 
 # Time the routed design with extracted parasitics
+# The extraction is written out and read back for every corner. Read
+# straight from the extractor, run 07's routed design timed at +71.9 ps of
+# setup and -85.5 ps of hold, where sign-off read -300 and -232 ps; read
+# back from its SPEF, the same session read -300.4 and -231.5 ps.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+proc read_extracted {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_spef $::env(RESULTS_DIR)/$name.spef
+}
+read_extracted 5_3_eco_before
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 # Count slew and capacitance misses at every corner
@@ -22,30 +31,7 @@ set misses [rule_misses]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" \
   [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $misses]
 
-# Repair only when something fails
-set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]
-if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $misses == 0} {
-  puts "eco: nothing to repair"
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-  exit
-}
-
-# Record each net's pins and their places
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set places {}
-    foreach iterm [$net getITerms] {
-      lappend places "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation] [[[$iterm getInst] getMaster] getName]"
-    }
-    dict set pins [$net getName] [lsort $places]
-  }
-  return $pins
-}
-set before [net_pins]
-
-# Repair design rules, then setup and hold
+# Record each placed cell's master
 # Cells keep their place unless they are new or resized: the others are
 # locked while the placement is legalized.
 set masters {}
@@ -54,7 +40,22 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 }
-global_route -start_incremental
+
+# Balance the clock leaves
+# The bands leave 15 ps of each clock's window (5% of 1,111 and 1,000 ps)
+# for what routing the changed clock nets again moves.
+source [file join [file dirname [info script]] eco_clock.tcl]
+set clock_edits [eco_balance_clocks {core_clk 40 bus_clk 35}]
+
+# Repair only when something fails
+set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]
+if {$clock_edits == 0 && $setup_slack >= 0 && $hold_slack >= $hold_margin && $misses == 0} {
+  puts "eco: nothing to repair"
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  exit
+}
+
+# Repair design rules, then setup and hold
 if {$misses > 0} {
   repair_design_helper
 }
@@ -73,27 +74,29 @@ foreach inst $locked {
 }
 global_connect
 
-# Drop the wires of every net whose pins changed
-set after [net_pins]
-set changed 0
-dict for {name places} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $places} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
+# Route the whole design again
+# In a session of its own, an incremental global route gave every net a
+# new guide, and the detailed router then routed each net again over its
+# old wires: on run 07's routed design it counted 2.26 million violations
+# half way through its first pass. So every signal wire is taken off, and
+# global and detailed routing run on all nets, global routing with the
+# route stage's settings.
+set cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
 }
-puts "eco: $changed nets to route again"
-global_route -end_incremental -allow_congestion
-
-# Route the changed nets
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
+puts "eco: wires of $cleared nets taken off"
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 
 # Time the result
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_extracted 5_3_eco_after
 puts [format "eco: after, setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] [rule_misses]]
+eco_clock_spread {core_clk bus_clk}
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

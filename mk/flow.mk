@@ -32,7 +32,7 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_ROOT)/flow/floorplan.tcl $(FLOW_ROOT)/flow/pdn.tc
 FLOW_PLACE_INPUTS = $(FLOW_ROOT)/flow/scan.tcl $(FLOW_ROOT)/flow/place_repair.tcl
 FLOW_CTS_INPUTS = $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_post.tcl
 FLOW_GRT_INPUTS = $(FLOW_ROOT)/flow/route.mk $(FLOW_ROOT)/flow/grt_pre.tcl $(FLOW_ROOT)/flow/global_route.tcl
-FLOW_ECO_INPUTS = $(FLOW_ROOT)/flow/eco.tcl
+FLOW_ECO_INPUTS = $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_clock.tcl
 FLOW_FINISH_INPUTS = $(FLOW_ROOT)/flow/final_pre.tcl
 
 # Write a stage's content stamp, touching it only when the content changed

@@ -43,7 +43,9 @@ if [ ! -f "$final/6_final.gds" ]; then
   exit 1
 fi
 
-step signoff signoff run signoff/l2_slice.toml --out build/signoff/l2_slice
+# SIGNOFF_ARGS passes more flags to the command, such as --record after a
+# change that moves the main figures
+step signoff signoff run signoff/l2_slice.toml --out build/signoff/l2_slice ${SIGNOFF_ARGS:-}
 step views make views
 step scan_shift make scan-shift NETLIST="$final/6_final.v"
 step xcheck make xcheck
