@@ -56,6 +56,11 @@ if {$clock_edits == 0 && $setup_slack >= 0 && $hold_slack >= $hold_margin && $mi
 }
 
 # Repair design rules, then setup and hold
+# The session must bar the flow's don't-use cells itself: without it, run
+# 08's ECO put 47 HB1xp67 as wire repeaters and 654 HB4xp67 as hold
+# buffers, and two HB1xp67 in series on a fill-slot gate enable took 450 ps
+# and left setup at -394 ps after the reroute.
+set_dont_use $::env(DONT_USE_CELLS)
 if {$misses > 0} {
   repair_design_helper
 }
