@@ -4,7 +4,8 @@
 set -uo pipefail
 log_dir=build/signoff/logs
 mkdir -p "$log_dir"
-final=build/flow/results/asap7/l2_slice/base
+# Absolute, because the flow's own checks run from $FLOW_HOME
+final="$PWD/build/flow/results/asap7/l2_slice/base"
 passed=0
 open=0
 failed=0

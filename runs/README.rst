@@ -7,6 +7,10 @@ and hold at the fast corner, with the specification's uncertainties. Before
 the clock tree the clocks are ideal and the parasitics are placement
 estimates, and hold is not judged.
 Every figure rests on the typical-only SRAM views and is an estimate.
+``signoff.csv`` is generated: ``signoff run --record`` (through ``make
+signoff SIGNOFF_ARGS=--record``) writes the main figures of a whole run
+there, and signoff's record check compares later runs with them. Its
+figures come from run 08.
 
 .. list-table::
    :header-rows: 1
@@ -81,3 +85,13 @@ Every figure rests on the typical-only SRAM views and is an estimate.
      - 246 router violations; signoff drc fails 6 rules
      - 67,875 standard cells with taps after the tree
      - 8,548 after the tree
+   * - `08-band-pins <08-band-pins/record.rst>`_
+     - ``bfb8048`` to ``51743f6``
+     - ECO (clock leaves, repair, full reroute), GDS and the whole signoff run
+     - +0.04 ps after the tree; -138.7 ps on the global routes; -226.9 ps extracted before the ECO; -394 ps at sign-off (weak repeaters from the ECO)
+     - included in the sign-off figure
+     - +5.0 ps after the tree, 3,364 hold buffers; -79.0 ps extracted before the ECO; -76 ps (SS) and -51 ps (FF) at sign-off
+     - 0 after 10 extra iterations
+     - 0 router violations after the ECO's route; signoff routing and drc find corner spacing, M2 minimum area and V1 enclosure
+     - 191,528 instances with fill in the final report
+     - 8,605 at sign-off

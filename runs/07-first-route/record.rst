@@ -171,7 +171,9 @@ markers, all at x 8 to 10 um, y 230 to 265 um:
         of its minimum width' at (120.37, 56.21) ...
 
 The extracted setup in the ECO session (+71.9 ps) and signoff's (-300 ps)
-differ, and the cause was not traced in this run. Every short and nearly
+differ, and the cause was not traced in this run. (Traced in run 08: read
+back from a written SPEF, the same session reads -300.4 ps of setup and
+-231.5 ps of hold on this database.) Every short and nearly
 every DRC marker lies in the west strip. The slew misses are the clock
 gate enables that fan out across whole banks, which the ECO's design
 repair was to mend.
