@@ -190,7 +190,9 @@ proof for the windows it skipped. The router's checker, which covers the
 whole die, now finds corner spacing between the M4 pins at the west edge
 and the VSS rails (``VSS and pt_in[242] at 2.928 296.970 um``) among its
 1,800 M4 markers. The ``record`` check wrote its 17 figures
-to ``runs/signoff.csv``.
+to ``runs/signoff.csv``. With the new pending list, ``signoff run --only
+slack,electrical,clocks,routing,drc,lvs`` on the same layout reads each of
+those six groups as OPEN, and names no row under which nothing fails.
 
 The own checks of ``make signoff``: hand-off views (210 s), scan shift
 through all 8 chains of ``6_final.v`` (138 s), the four-state reset check
