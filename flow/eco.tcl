@@ -10,15 +10,38 @@ set block [ord::get_db_block]
 # setup and -85.5 ps of hold, where sign-off read -300 and -232 ps; read
 # back from its SPEF, the same session read -300.4 and -231.5 ps.
 set ::clock_tree_built 1
-source $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 proc read_extracted {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
   read_spef $::env(RESULTS_DIR)/$name.spef
 }
+
+# Read the constraints on the timed clock tree
+# The port delays count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read, so it is read after the extraction
+# and again after the clock edits. Read before the extraction, as until
+# run 10, it picks its register on clock nets without wires: on run 10's
+# final database it picked an overflow-CAM register that arrives 80 ps
+# after the mean once the wires are extracted, and fill_credit met setup
+# by 31.9 ps in that view where sign-off, counting from a register nearer
+# the mean, read -12 ps.
+#
+# The reset pins' hold is repaired as shift mode times it. In func both
+# reset pins are asynchronous and their hold is dropped; in shift they are
+# inputs at the tester strobe with the same input delay (0 ps from the
+# register at the mean) and the same hold uncertainty, so with the
+# exception taken off, the hold check here is shift's. Run 10's ECO put
+# two delay buffers before the core reset synchronizer's clock leaf, and
+# sign-off read 47 ps of hold missing there in shift at the slow corner,
+# since the flow repaired hold with the func constraints only.
+proc read_constraints {} {
+  uplevel #0 [list source $::env(FLOW_SDC)]
+  set_propagated_clock [all_clocks]
+  unset_path_exceptions -hold -from [get_ports {core_rst_n bus_rst_n}]
+}
 read_extracted 5_3_eco_before
+read_constraints
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 # Count slew and capacitance misses at every corner
@@ -49,6 +72,9 @@ global_route -start_incremental
 # for what routing the changed clock nets again moves.
 source [file join [file dirname [info script]] eco_clock.tcl]
 set clock_edits [eco_balance_clocks {core_clk 40 bus_clk 35}]
+if {$clock_edits > 0} {
+  read_constraints
+}
 
 # Repair only when something fails
 set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]
@@ -88,8 +114,12 @@ global_connect
 # 58,913 nets got a new guide and 2 new nets one. With a fresh global
 # route of the whole design instead, run 09's setup went from -36.7 ps in
 # the ECO's own view to -182.2 ps after the route. All signal wires are
-# taken off, since resized and new cells change pins under many of them,
-# and the detailed router follows the guides.
+# taken off, and the detailed router follows the guides. Taking off only
+# the wires of the 7,469 nets that the edits changed was tried on run 10's
+# inputs: the router's first iteration, which leaves the other wires in
+# place, ended with 2,561,662 violations; the router then reported pins
+# that no route reached and stopped with a segmentation fault after a
+# connectivity error on pt_in[93].
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set cleared 0
@@ -111,6 +141,7 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 
 # Time the result
 read_extracted 5_3_eco_after
+read_constraints
 puts [format "eco: after, setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] [rule_misses]]
 eco_clock_spread {core_clk bus_clk}
