@@ -761,7 +761,12 @@ The scan steps and the input ports need hold buffers too. A step from one
 flip-flop's QN to the next SI has no logic, and an input's minimum delay is
 zero at the registers' mean arrival. The flow repairs hold to a margin of
 5 ps after the clock tree, and the ECO stage repairs what the extracted
-parasitics show after detailed routing. With a margin of 20 ps, run 06 placed 13,175 hold buffers and
+parasitics show after detailed routing. The ECO reads the constraints
+after its extraction and again after its clock edits, so that the port
+delays count from the register nearest the mean of the routed tree, as
+at sign-off. It also repairs the reset pins' hold as shift mode times
+it: in func both pins are asynchronous and have no hold check, in shift
+they are inputs at the tester strobe with zero minimum delay. With a margin of 20 ps, run 06 placed 13,175 hold buffers and
 crowded the west end of the north row. Run 07 placed 3,732.
 
 Sizes
