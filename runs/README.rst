@@ -10,7 +10,7 @@ Every figure rests on the typical-only SRAM views and is an estimate.
 ``signoff.csv`` is generated: ``signoff run --record`` (through ``make
 signoff SIGNOFF_ARGS=--record``) writes the main figures of a whole run
 there, and signoff's record check compares later runs with them. Its
-figures come from run 10.
+figures come from run 12.
 
 .. list-table::
    :header-rows: 1
@@ -115,3 +115,23 @@ figures come from run 10.
      - 0 router violations after the ECO's route; signoff routing, DRC and LVS pass
      - 57,594 standard cells without taps and fill (``check_floorplan``)
      - 8,621 at sign-off
+   * - `11-clean-rebuild <11-clean-rebuild/record.rst>`_
+     - ``ee9b8b6``
+     - ``make signoff`` from a clean checkout: synthesis to GDS, the whole signoff run and the own checks
+     - as run 10 (the same databases up to detailed routing, the same final DEF): -224.2 ps extracted before the ECO; -36.7 ps in the ECO's view; -107 ps at sign-off
+     - included in the sign-off figure
+     - as run 10: -33 ps (SS), -16 ps (FF) and -47 ps (shift, SS) at sign-off
+     - as run 10
+     - as run 10
+     - as run 10
+     - as run 10
+   * - `12-eco-constraints <12-eco-constraints/record.rst>`_
+     - ``346d96f``
+     - run 10's route stage, ECO with the constraints read after extraction; GDS and the whole signoff run
+     - -162.8 ps extracted before the ECO; -36.0 ps in the ECO's view; -143 ps at sign-off (432 endpoints)
+     - included in the sign-off figure
+     - -55.3 ps extracted before the ECO; -13 ps (SS), -10 ps (TT), -14 ps (FF) at sign-off, the same in shift
+     - as run 09
+     - 0 router violations after the ECO's route; signoff routing, DRC and LVS pass
+     - 58,048 standard cells without taps and fill (``check_floorplan``)
+     - 8,654 at sign-off
