@@ -7,7 +7,11 @@ an empty build folder: synthesis to GDS on 8 threads, then the whole
 08, 09 and 10 built in three pieces. Every figure rests on the
 typical-only SRAM views and is an estimate.
 
-The picture of run 10 stands for this run, since the layout is the same
+.. image:: ../10-kept-guides/routing.png
+   :width: 360
+   :alt: Routing of the slice in run 10, which this run rebuilt
+
+The picture is run 10's: this run's final DEF is the same, byte for byte
 (see below).
 
 Stages
