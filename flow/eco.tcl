@@ -20,12 +20,12 @@ proc read_extracted {name} {
 # Read the constraints on the timed clock tree
 # The port delays count from the register nearest the mean clock arrival,
 # which the SDC picks when it is read, so it is read after the extraction
-# and again after the clock edits. Read before the extraction, as until
-# run 10, it picks its register on clock nets without wires: on run 10's
-# final database it picked an overflow-CAM register that arrives 80 ps
-# after the mean once the wires are extracted, and fill_credit met setup
-# by 31.9 ps in that view where sign-off, counting from a register nearer
-# the mean, read -12 ps.
+# and again after the clock edits. Read before the extraction, as it was
+# up to run 10, the SDC picks its register on clock nets without wires: on
+# run 10's final database it picked an overflow-CAM register that arrives
+# 80 ps after the mean once the wires are extracted, and fill_credit met
+# setup by 31.9 ps in that view where sign-off, counting from a register
+# nearer the mean, read -12 ps.
 #
 # The reset pins' hold is repaired as shift mode times it. In func both
 # reset pins are asynchronous and their hold is dropped; in shift they are
