@@ -29,7 +29,8 @@ The bench, coverage, mutant and signoff figures come from `make signoff`
 on run 12's layout (the stages up to detailed routing as rebuilt by run
 11, the ECO of commit `346d96f`, finish and GDS of `4083b29`), which ran
 the whole `signoff run --record` and wrote `runs/signoff.csv`. `make ci` passed on a
-clean clone of commit `b394145` (about 20 minutes). Flow figures rest on the typical-only
+clean clone of commit `9b92789` in 22 minutes; the commits after it change
+only text and a comment. Flow figures rest on the typical-only
 SRAM views, so they are estimates. The slice is one flat level, so the
 timing that signoff reports on it is the flat timing.
 
