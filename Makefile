@@ -20,6 +20,6 @@ help:
 	@echo "make ci        the checks that run on every landing"
 	@echo "make bench     all bench runs in Verilator, outside signoff"
 	@echo "make model     the protocol models (rumur)"
-	@echo "make synth | floorplan | place | cts | grt | route | eco | finish | gds   the flow, stage by stage"
+	@echo "make synth | floorplan | place | cts | grt | route | eco | rounds | finish | gds   the flow, stage by stage"
 	@echo "make signoff   the flow to GDS, the signoff command and the own checks"
 	@echo "make views     the hand-off views from the final layout"

@@ -4,66 +4,17 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_drt.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 
-# Time the routed design with extracted parasitics
-# The extraction is written out and read back for every corner. Read
-# straight from the extractor, run 07's routed design timed at +71.9 ps of
-# setup and -85.5 ps of hold, where sign-off read -300 and -232 ps; read
-# back from its SPEF, the same session read -300.4 and -231.5 ps.
-set ::clock_tree_built 1
-define_process_corner -ext_model_index 0 X
-proc read_extracted {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
-}
-
-# Read the constraints on the timed clock tree
-# The port delays count from the register nearest the mean clock arrival,
-# which the SDC picks when it is read, so it is read after the extraction
-# and again after the clock edits. Read before the extraction, as it was
-# up to run 10, the SDC picks its register on clock nets without wires: on
-# run 10's final database it picked an overflow-CAM register that arrives
-# 80 ps after the mean once the wires are extracted, and fill_credit met
-# setup by 31.9 ps in that view where sign-off, counting from a register
-# nearer the mean, read -12 ps.
-#
-# The reset pins' hold is repaired as shift mode times it. In func both
-# reset pins are asynchronous and their hold is dropped; in shift they are
-# inputs at the tester strobe with the same input delay (0 ps from the
-# register at the mean) and the same hold uncertainty, so with the
-# exception taken off, the hold check here is shift's. Run 10's ECO put
-# two delay buffers before the core reset synchronizer's clock leaf, and
-# sign-off read 47 ps of hold missing there in shift at the slow corner,
-# since the flow repaired hold with the func constraints only.
-proc read_constraints {} {
-  uplevel #0 [list source $::env(FLOW_SDC)]
-  set_propagated_clock [all_clocks]
-  unset_path_exceptions -hold -from [get_ports {core_rst_n bus_rst_n}]
-}
+source [file join [file dirname [info script]] eco_common.tcl]
 read_extracted 5_3_eco_before
 read_constraints
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-# Count slew and capacitance misses at every corner
-# Fanout is left out: no limit is set, and OpenSTA's fanout count crashed on
-# the routed database of run 07.
-proc rule_misses {} {
-  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-}
 set misses [rule_misses]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" \
   [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $misses]
 
-# Record each placed cell's master
-# Cells keep their place unless they are new or resized: the others are
-# locked while the placement is legalized.
-set masters {}
+set masters [placed_masters $block]
 set cells_before [llength [$block getInsts]]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-}
 
 # Start an incremental global route from the route stage's guides
 global_route -start_incremental
@@ -93,7 +44,7 @@ read_constraints
 set hold_margin 20e-12
 if {$clock_edits == 0 && $setup_slack >= 0 && $hold_slack >= $hold_margin && $misses == 0} {
   puts "eco: nothing to repair"
-  file copy -force $::env(RESULTS_DIR)/5_2_drt.odb $::env(RESULTS_DIR)/5_2_route.odb
+  file copy -force $::env(RESULTS_DIR)/5_2_drt.odb $::env(RESULTS_DIR)/5_3_eco.odb
   exit
 }
 
@@ -123,25 +74,13 @@ if {$misses > 0} {
 # back from the routed database do not join every pin (GRT-0703 on run 12's
 # database).
 repair_timing_helper -skip_buffer_removal -setup_margin 60 -hold_margin 20
-puts [format "eco: repaired, setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" \
-  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] [rule_misses]]
+report_state "eco: repaired"
 
-# Lock the cells that the repair left as they were
-set locked {}
-dict for {name master} $masters {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+# Legalize the new and resized cells
+set kept [legalize_changed $block $masters]
 set added [expr {[llength [$block getInsts]] - $cells_before}]
-set resized [expr {[dict size $masters] - [llength $locked]}]
-puts "eco: $added more cells, $resized resized or removed, [llength $locked] kept in place"
+set resized [expr {[dict size $masters] - $kept}]
+puts "eco: $added more cells, $resized resized or removed, $kept kept in place"
 
 global_connect
 
@@ -174,11 +113,10 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
 # extract_parasitics drops the router's patches: run 08's database, written
 # after it, lost them, and sign-off's checker found 19,877 M2 minimum-area
 # markers where the router had left none.
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
 
 # Time the result
 read_extracted 5_3_eco_after
 read_constraints
-puts [format "eco: after, setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" \
-  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] [rule_misses]]
+report_state "eco: after"
 eco_clock_spread {core_clk bus_clk}

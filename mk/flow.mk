@@ -32,7 +32,8 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_ROOT)/flow/floorplan.tcl $(FLOW_ROOT)/flow/pdn.tc
 FLOW_PLACE_INPUTS = $(FLOW_ROOT)/flow/scan.tcl $(FLOW_ROOT)/flow/place_repair_pre.tcl $(FLOW_ROOT)/flow/place_repair.tcl
 FLOW_CTS_INPUTS = $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_post.tcl
 FLOW_GRT_INPUTS = $(FLOW_ROOT)/flow/route.mk $(FLOW_ROOT)/flow/grt_pre.tcl $(FLOW_ROOT)/flow/wire_rc.tcl $(FLOW_ROOT)/flow/global_route.tcl $(FLOW_ROOT)/flow/grt_clock.tcl
-FLOW_ECO_INPUTS = $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_clock.tcl $(FLOW_ROOT)/flow/wire_rc.tcl
+FLOW_ECO_INPUTS = $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/eco_clock.tcl $(FLOW_ROOT)/flow/wire_rc.tcl
+FLOW_ROUNDS_INPUTS = $(FLOW_ROOT)/flow/eco_rounds.tcl $(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/wire_rc.tcl
 FLOW_FINISH_INPUTS = $(FLOW_ROOT)/flow/final_pre.tcl
 FLOW_GDS_INPUTS = $(FLOW_ROOT)/scripts/def_split_wire_ends.py
 
@@ -45,7 +46,7 @@ define flow_stamp
 	  else mv $(FLOW_STAMPS)/$(1).new $(FLOW_STAMPS)/$(1).md5; echo "flow: $(1) inputs changed"; fi
 endef
 
-.PHONY: flow-platform synth floorplan place cts grt route eco finish gds flow-clean FORCE
+.PHONY: flow-platform synth floorplan place cts grt route eco rounds finish gds flow-clean FORCE
 
 $(FLOW_STAMPS)/platform.md5: FORCE
 	$(call flow_stamp,platform,$(FLOW_PLATFORM_INPUTS))
@@ -71,8 +72,11 @@ $(FLOW_STAMPS)/route.md5: $(FLOW_STAMPS)/grt.md5 FORCE
 $(FLOW_STAMPS)/eco.md5: $(FLOW_STAMPS)/route.md5 FORCE
 	$(call flow_stamp,eco,$(FLOW_STAMPS)/route.md5 $(FLOW_ECO_INPUTS))
 
-$(FLOW_STAMPS)/finish.md5: $(FLOW_STAMPS)/eco.md5 FORCE
-	$(call flow_stamp,finish,$(FLOW_STAMPS)/eco.md5 $(FLOW_FINISH_INPUTS))
+$(FLOW_STAMPS)/rounds.md5: $(FLOW_STAMPS)/eco.md5 FORCE
+	$(call flow_stamp,rounds,$(FLOW_STAMPS)/eco.md5 $(FLOW_ROUNDS_INPUTS))
+
+$(FLOW_STAMPS)/finish.md5: $(FLOW_STAMPS)/rounds.md5 FORCE
+	$(call flow_stamp,finish,$(FLOW_STAMPS)/rounds.md5 $(FLOW_FINISH_INPUTS))
 
 $(FLOW_STAMPS)/gds.md5: $(FLOW_STAMPS)/finish.md5 FORCE
 	$(call flow_stamp,gds,$(FLOW_STAMPS)/finish.md5 $(FLOW_GDS_INPUTS))
@@ -134,12 +138,22 @@ $(FLOW_RESULTS)/5_2_drt.odb: $(FLOW_STAMPS)/route.md5 $(FLOW_RESULTS)/5_1_grt.od
 route: $(FLOW_RESULTS)/5_2_drt.odb
 
 # ECO on the routed database
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_STAMPS)/eco.md5 $(FLOW_RESULTS)/5_2_drt.odb
+$(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_STAMPS)/eco.md5 $(FLOW_RESULTS)/5_2_drt.odb
 	@echo "flow: eco"
+	rm -f $@
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
 	@test -f $@
 
-eco: $(FLOW_RESULTS)/5_2_route.odb
+eco: $(FLOW_RESULTS)/5_3_eco.odb
+
+# Repair rounds on the extracted ECO result
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_STAMPS)/rounds.md5 $(FLOW_RESULTS)/5_3_eco.odb
+	@echo "flow: eco rounds"
+	rm -f $@
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_rounds.tcl RUN_LOG_NAME_STEM=5_4_eco_rounds
+	@test -f $@
+
+rounds: $(FLOW_RESULTS)/5_2_route.odb
 
 # Fill, final report and GDS
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.md5 $(FLOW_RESULTS)/5_2_route.odb

@@ -1,0 +1,133 @@
+# Repair rounds on the routed ECO result
+#
+# The ECO stage (flow/eco.tcl) times the nets that it adds or changes from
+# placement estimates, and its clock delay buffers sit on long clock nets
+# whose estimate reads short: in run 16 its hold repair, with 20 ps of
+# margin, met -5.8 ps in its own view; after its route the extraction read
+# -12.4 ps, and sign-off -11.4 ps at FF, on scan steps between two leaves of
+# one fill-link slot tree, one of them behind a clock delay buffer that the
+# estimate had read about 30 ps early. Each round here times every net from
+# the extraction of the routed database, repairs what still fails with a
+# small margin, routes only the nets that it changed, and extracts again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_eco.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] wire_rc.tcl]
+
+# Bar the flow's don't-use cells (see flow/eco.tcl)
+set_dont_use $::env(DONT_USE_CELLS)
+set ::env(SLEW_MARGIN) 20
+
+# At most two rounds of repair; the result of the last is extracted and
+# reported too.
+
+# Margins
+# Every net that a round leaves alone is timed from its extraction, so the
+# margin covers only the nets that the round adds or reroutes: short hold
+# buffer nets next to their loads. The extracted view of run 16's ECO result
+# read hold 1.0 ps worse than sign-off at FF (-12.4 against -11.4 ps).
+set hold_margin 5
+set setup_margin 20
+set rounds 2
+
+# Insert a delay buffer before each endpoint that the hold repair left
+# The resizer can leave endpoints that it does not repair (RSZ-0064): run
+# 16's ECO left g_entry[5].locked_q's scan input at -5.8 ps for 400
+# iterations. Each pass puts one buffer before the endpoint's pin.
+proc mend_hold {round passes cell} {
+  set inserted 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0 \
+                        -group_path_count 200 -endpoint_path_count 1] {
+      lappend pins [get_full_name [get_property $path_end endpoint]]
+    }
+    if {[llength $pins] == 0} {
+      break
+    }
+    foreach pin [lsort -unique $pins] {
+      incr inserted
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+        -buffer_name eco_round${round}_hold_$inserted -net_name eco_round${round}_hold_net_$inserted
+    }
+    puts "eco round $round: pass $pass put a delay buffer before [llength [lsort -unique $pins]] pins"
+  }
+  return $inserted
+}
+
+# Nets on cells that are new or have another master
+proc changed_nets {block masters} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+file copy -force $::env(RESULTS_DIR)/5_3_eco.odb $::env(RESULTS_DIR)/5_2_route.odb
+for {set round 1} {$round <= $rounds + 1} {incr round} {
+  read_extracted 5_4_round${round}
+  read_constraints
+  set setup_slack [sta::worst_slack_cmd max]
+  set hold_slack [sta::worst_slack_cmd min]
+  set misses [rule_misses]
+  report_state "eco round $round: extracted"
+  if {$setup_slack >= 0 && $hold_slack >= 0 && $misses == 0} {
+    puts "eco round $round: nothing to repair"
+    break
+  }
+  if {$round > $rounds} {
+    puts "eco round $round: misses left after $rounds rounds of repair"
+    break
+  }
+
+  # Repair on the extraction, with estimates for what the repair adds
+  set masters [placed_masters $block]
+  set cells_before [llength [$block getInsts]]
+  global_route -start_incremental
+  estimate_parasitics -placement
+  read_spef $::env(RESULTS_DIR)/5_4_round${round}.spef
+  read_constraints
+  if {$misses > 0} {
+    repair_design_helper
+  }
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+    -skip_buffer_removal -verbose
+  set mended [mend_hold $round 4 BUFx2_ASAP7_75t_L]
+  report_state "eco round $round: repaired, $mended delay buffers by hand,"
+
+  set kept [legalize_changed $block $masters]
+  puts "eco round $round: [expr {[llength [$block getInsts]] - $cells_before}] more cells,\
+    [expr {[dict size $masters] - $kept}] resized, $kept kept in place"
+  global_connect
+
+  # Route the changed nets only
+  # The other nets keep their wires. The incremental global route gives the
+  # changed nets new guides, and their wires are taken off.
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_round${round}.rpt
+  set cleared 0
+  foreach net [changed_nets $block $masters] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr cleared
+  }
+  puts "eco round $round: $cleared changed nets to route"
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_round${round}_drc.rpt \
+    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
+
+  # Save the routes before extraction (see flow/eco.tcl)
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+}
