@@ -39,9 +39,11 @@ FLOW_GDS_INPUTS = $(FLOW_ROOT)/scripts/def_split_wire_ends.py
 
 # Write a stage's content stamp, touching it only when the content changed
 # The recipe runs under make -n too, so a dry run shows the stages to redo.
+# The RTL file names count from the checkout, so that a clone in another
+# folder finds its stages up to date.
 define flow_stamp
 	+@mkdir -p $(FLOW_STAMPS)
-	+@( echo "$(FLOW_DONT_USE) $(FLOW_VERILOG_FILES)"; cat $(2) ) | md5sum > $(FLOW_STAMPS)/$(1).new
+	+@( echo "$(FLOW_DONT_USE) $(patsubst $(FLOW_ROOT)/%,%,$(FLOW_VERILOG_FILES))"; cat $(2) ) | md5sum > $(FLOW_STAMPS)/$(1).new
 	+@if cmp -s $(FLOW_STAMPS)/$(1).new $(FLOW_STAMPS)/$(1).md5; then rm $(FLOW_STAMPS)/$(1).new; \
 	  else mv $(FLOW_STAMPS)/$(1).new $(FLOW_STAMPS)/$(1).md5; echo "flow: $(1) inputs changed"; fi
 endef
