@@ -57,7 +57,20 @@ proc mend_hold {round passes cell} {
   return $inserted
 }
 
+# Every cell's master, fixed cells too
+proc all_masters {block} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
 # Nets on cells that are new or have another master
+# The masters are all_masters' from before the edits. The macros are fixed
+# and left out of the placed cells' masters: taken from those, run 16's
+# first round named 4,773 nets, every macro pin's among them, for 59 new
+# cells.
 proc changed_nets {block masters} {
   set nets {}
   foreach inst [$block getInsts] {
@@ -94,6 +107,7 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
 
   # Repair on the extraction, with estimates for what the repair adds
   set masters [placed_masters $block]
+  set every_master [all_masters $block]
   set cells_before [llength [$block getInsts]]
   global_route -start_incremental
   estimate_parasitics -placement
@@ -106,6 +120,9 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     -skip_buffer_removal -verbose
   set mended [mend_hold $round 4 BUFx2_ASAP7_75t_L]
   report_state "eco round $round: repaired, $mended delay buffers by hand,"
+  if {[rule_misses] > 0} {
+    report_check_types -max_slew -max_capacitance -violators
+  }
 
   set kept [legalize_changed $block $masters]
   puts "eco round $round: [expr {[llength [$block getInsts]] - $cells_before}] more cells,\
@@ -118,7 +135,7 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_round${round}.rpt
   set cleared 0
-  foreach net [changed_nets $block $masters] {
+  foreach net [changed_nets $block $every_master] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
