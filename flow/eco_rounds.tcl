@@ -57,6 +57,53 @@ proc mend_hold {round passes cell} {
   return $inserted
 }
 
+# Pins over their slew limit, from the checker's report
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Size up the buffer that drives each pin that design repair left over its
+# slew limit
+# Design repair sizes a net from the Steiner estimate of its wire, and so
+# leaves a net whose route detours: run 16's u_data_path/net14747 runs
+# from a BUFx2 through about 200 um of wire for 67 um of distance, and its
+# load read 337.8 ps at SS in the ECO's view and at sign-off alike, with
+# the repair inserting nothing on it. Returns the number of cells sized.
+proc mend_slew {round cell} {
+  set sized 0
+  foreach name [slew_violators] {
+    set pin [get_pins $name]
+    set driver ""
+    foreach net_pin [get_pins -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $net_pin direction] eq "output"} {
+        set driver [get_cells -of_objects $net_pin]
+      }
+    }
+    if {$driver eq ""} {
+      puts "eco round $round: $name, over its slew limit, has no driving cell in the design"
+      continue
+    }
+    set master [get_property $driver ref_name]
+    if {![regexp {^BUFx[2-5]f?_} $master]} {
+      puts "eco round $round: $name, over its slew limit, is driven by $master and left"
+      continue
+    }
+    replace_cell $driver $cell
+    puts "eco round $round: [get_full_name $driver] from $master to $cell for $name"
+    incr sized
+  }
+  return $sized
+}
+
 # Every cell's master, fixed cells too
 proc all_masters {block} {
   set masters {}
@@ -118,8 +165,9 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   }
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
     -skip_buffer_removal -verbose
+  set sized [mend_slew $round BUFx6f_ASAP7_75t_L]
   set mended [mend_hold $round 4 BUFx2_ASAP7_75t_L]
-  report_state "eco round $round: repaired, $mended delay buffers by hand,"
+  report_state "eco round $round: repaired, $sized buffers sized up and $mended delay buffers put in by hand,"
   if {[rule_misses] > 0} {
     report_check_types -max_slew -max_capacitance -violators
   }
