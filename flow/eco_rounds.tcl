@@ -1,4 +1,4 @@
-# Repair rounds on the routed ECO result
+# Repair round on the routed ECO result
 #
 # The ECO stage (flow/eco.tcl) times the nets that it adds or changes from
 # placement estimates, and its clock delay buffers sit on long clock nets
@@ -6,22 +6,29 @@
 # margin, met -5.8 ps in its own view; after its route the extraction read
 # -12.4 ps, and sign-off -11.4 ps at FF, on scan steps between two leaves of
 # one fill-link slot tree, one of them behind a clock delay buffer that the
-# estimate had read about 30 ps early. Each round here times every net from
-# the extraction of the routed database, repairs what still fails with a
-# small margin, routes only the nets that it changed, and extracts again.
+# estimate had read about 30 ps early. A round times every net from the
+# extraction of the routed database, repairs what still fails with a small
+# margin, and routes only the nets that it changed.
+#
+# The extraction runs in a session of its own (flow/eco_extract.tcl), and
+# make runs the rounds (mk/flow.mk). This session never extracts: the
+# extractor drops the router's patches from the database that it reads
+# (see flow/eco.tcl), and a detailed route after it in one session, with the
+# unchanged nets' wires kept, counted 2,964,839 violations at 80% of its
+# first iteration on run 16's ECO result for 106 changed nets, as it had on
+# run 10's.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_eco.odb 5_1_grt.sdc
+load_design 5_4_eco_round.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] wire_rc.tcl]
+set round $::env(ECO_ROUND)
+set spef $::env(RESULTS_DIR)/5_4_round${round}.spef
 
 # Bar the flow's don't-use cells (see flow/eco.tcl)
 set_dont_use $::env(DONT_USE_CELLS)
 set ::env(SLEW_MARGIN) 20
-
-# At most two rounds of repair; the result of the last is extracted and
-# reported too.
 
 # Margins
 # Every net that a round leaves alone is timed from its extraction, so the
@@ -30,7 +37,6 @@ set ::env(SLEW_MARGIN) 20
 # read hold 1.0 ps worse than sign-off at FF (-12.4 against -11.4 ps).
 set hold_margin 5
 set setup_margin 20
-set rounds 2
 
 # Insert a delay buffer before each endpoint that the hold repair left
 # The resizer can leave endpoints that it does not repair (RSZ-0064): run
@@ -135,64 +141,49 @@ proc changed_nets {block masters} {
   return [dict values $nets]
 }
 
-file copy -force $::env(RESULTS_DIR)/5_3_eco.odb $::env(RESULTS_DIR)/5_2_route.odb
-for {set round 1} {$round <= $rounds + 1} {incr round} {
-  read_extracted 5_4_round${round}
-  read_constraints
-  set setup_slack [sta::worst_slack_cmd max]
-  set hold_slack [sta::worst_slack_cmd min]
-  set misses [rule_misses]
-  report_state "eco round $round: extracted"
-  if {$setup_slack >= 0 && $hold_slack >= 0 && $misses == 0} {
-    puts "eco round $round: nothing to repair"
-    break
-  }
-  if {$round > $rounds} {
-    puts "eco round $round: misses left after $rounds rounds of repair"
-    break
-  }
-
-  # Repair on the extraction, with estimates for what the repair adds
-  set masters [placed_masters $block]
-  set every_master [all_masters $block]
-  set cells_before [llength [$block getInsts]]
-  global_route -start_incremental
-  estimate_parasitics -placement
-  read_spef $::env(RESULTS_DIR)/5_4_round${round}.spef
-  read_constraints
-  if {$misses > 0} {
-    repair_design_helper
-  }
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
-    -skip_buffer_removal -verbose
-  set sized [mend_slew $round BUFx6f_ASAP7_75t_L]
-  set mended [mend_hold $round 4 BUFx2_ASAP7_75t_L]
-  report_state "eco round $round: repaired, $sized buffers sized up and $mended delay buffers put in by hand,"
-  if {[rule_misses] > 0} {
-    report_check_types -max_slew -max_capacitance -violators
-  }
-
-  set kept [legalize_changed $block $masters]
-  puts "eco round $round: [expr {[llength [$block getInsts]] - $cells_before}] more cells,\
-    [expr {[dict size $masters] - $kept}] resized, $kept kept in place"
-  global_connect
-
-  # Route the changed nets only
-  # The other nets keep their wires. The incremental global route gives the
-  # changed nets new guides, and their wires are taken off.
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_round${round}.rpt
-  set cleared 0
-  foreach net [changed_nets $block $every_master] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr cleared
-  }
-  puts "eco round $round: $cleared changed nets to route"
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_round${round}_drc.rpt \
-    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
-
-  # Save the routes before extraction (see flow/eco.tcl)
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+# Repair on the extraction, with estimates for what the repair adds
+read_spef $spef
+read_constraints
+set misses [rule_misses]
+report_state "eco round $round: extracted"
+set masters [placed_masters $block]
+set every_master [all_masters $block]
+set cells_before [llength [$block getInsts]]
+global_route -start_incremental
+estimate_parasitics -placement
+read_spef $spef
+read_constraints
+if {$misses > 0} {
+  repair_design_helper
 }
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+  -skip_buffer_removal -verbose
+set sized [mend_slew $round BUFx6f_ASAP7_75t_L]
+set mended [mend_hold $round 4 BUFx2_ASAP7_75t_L]
+report_state "eco round $round: repaired, $sized buffers sized up and $mended delay buffers put in by hand,"
+if {[rule_misses] > 0} {
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+set kept [legalize_changed $block $masters]
+puts "eco round $round: [expr {[llength [$block getInsts]] - $cells_before}] more cells,\
+  [expr {[dict size $masters] - $kept}] resized, $kept kept in place"
+global_connect
+
+# Route the changed nets only
+# The other nets keep their wires. The incremental global route gives the
+# changed nets new guides, and their wires are taken off.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_round${round}.rpt
+set cleared 0
+foreach net [changed_nets $block $every_master] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr cleared
+}
+puts "eco round $round: $cleared changed nets to route"
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_round${round}_drc.rpt \
+  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_round.odb
+puts "eco round $round: routed and written"
