@@ -933,6 +933,17 @@ the routed net across the central channel, and on run 15's routed
 database it left 26 of 130 pins over the 320 ps limit in its own view
 without a margin and 7 with 20%.
 
+Repair rounds follow the ECO. Each times every net from an extraction of
+the routed database, repairs slew with the same 20% and hold to 5 ps of
+margin, sizes up the buffer before a pin that the design repair leaves
+over its slew limit, and routes only the nets of the cells that it adds or
+resizes, among the wires that the other nets keep. The extraction runs in
+a session of its own, because the extractor drops the router's patches
+from the database in memory, and a detailed route after it met millions
+of violations against the kept wires. In run 17 one round added 59 cells
+and routed 106 nets, and the next extraction read setup and hold within
+0.1 ps of the round's own view.
+
 Setup is repaired on the global routes with 80 ps of margin, which covers
 the 71 ps (spread 11 ps) by which the global-route estimate with the fitted
 wire RC was kinder than the extraction on run 12's 50 worst paths. The
