@@ -173,9 +173,9 @@ the port timing by interface. The Clocks and Port timing sections explain
 how to use them.
 
 .. begin generated tables
-   Written by scripts/handoff_tables.py from the views of run 16; do not edit by hand.
+   Written by scripts/handoff_tables.py from the views of run 17; do not edit by hand.
 
-Pins by side (run 16):
+Pins by side (run 17):
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +262,7 @@ Pins by side (run 16):
      - M4
      - 175.164
 
-Clock insertion delay from the clock pin, in ps (run 16):
+Clock insertion delay from the clock pin, in ps (run 17):
 
 .. list-table::
    :header-rows: 1
@@ -292,10 +292,10 @@ Clock insertion delay from the clock pin, in ps (run 16):
      - SS
      - 256 / 265 / 281
      - -
-     - 251 / 285
+     - 252 / 285
    * - ``bus_clk``
      - TT
-     - 195 / 202 / 211
+     - 195 / 202 / 212
      - -
      - 192 / 214
    * - ``bus_clk``
@@ -304,7 +304,7 @@ Clock insertion delay from the clock pin, in ps (run 16):
      - -
      - 157 / 174
 
-Input setup and hold at the clock pin, worst over the interface's ports, in ps (run 16):
+Input setup and hold at the clock pin, worst over the interface's ports, in ps (run 17):
 
 .. list-table::
    :header-rows: 1
@@ -345,10 +345,10 @@ Input setup and hold at the clock pin, worst over the interface's ports, in ps (
      - 528
      - 87
      - 51
-     - 35
-     - 214
-     - 162
-     - 136
+     - 34
+     - 208
+     - 158
+     - 131
      - 352 of 470
    * - Scan in, chains 0 to 6
      - ``core_clk``
@@ -358,25 +358,25 @@ Input setup and hold at the clock pin, worst over the interface's ports, in ps (
      - -119
      - 299
      - 236
-     - 204
+     - 203
      - 257 of 522.5
    * - Scan in, chain 7
      - ``bus_clk``
      - 1
-     - -149
-     - -123
-     - -106
-     - 192
-     - 152
-     - 130
-     - 116 of 470
+     - -125
+     - -107
+     - -94
+     - 166
+     - 135
+     - 118
+     - 140 of 470
    * - Scan enable
      - ``core_clk``, ``bus_clk``
      - 1
-     - 565
+     - 566
      - 440
      - 382
-     - 307
+     - 306
      - 234
      - 191
      - -
@@ -391,7 +391,7 @@ Input setup and hold at the clock pin, worst over the interface's ports, in ps (
      - -
      - -
 
-Clock-to-output at the clock pin, earliest and latest over the interface's ports, in ps (run 16):
+Clock-to-output at the clock pin, earliest and latest over the interface's ports, in ps (run 17):
 
 .. list-table::
    :header-rows: 1
@@ -414,10 +414,10 @@ Clock-to-output at the clock pin, earliest and latest over the interface's ports
    * - Evict link
      - ``core_clk``
      - 296
-     - 558 to 910
+     - 558 to 911
      - 417 to 678
      - 334 to 538
-     - 473 of 634
+     - 474 of 634
    * - Pass-through
      - ``bus_clk``
      - 528
