@@ -8,9 +8,8 @@ chip. Every view is written from the final database of the flow
 (``6_final.odb`` and the files that the flow writes beside it), so all
 views describe exactly one layout.
 
-The figures in this document come from the layout of run 16
-(``runs/16-clock-split``), which is not signed off (see Known limits),
-except the power of each macro kind, which comes from run 12, and the
+The figures in this document come from the layout of run 17
+(``runs/17-eco-rounds``), which passes the whole sign-off run, except the power of each macro kind, which comes from run 12, and the
 macros' share of the slice's power, which comes from run 15. The timing and power
 figures rest on the typical-only SRAM views, so they are estimates. The
 tables between the ``begin generated tables`` and ``end generated
@@ -462,8 +461,8 @@ registers that talk to a slice so that it arrives one mean insertion
 delay (the middle figure of the Registers column) after the edge at that
 slice's clock pin, at every corner. Sign-off also requires the slice's
 registers on port paths to stay within 5% of the period of the mean
-(55.5 ps on ``core_clk``, 50 ps on ``bus_clk``). On run 16 every port
-register is within 32.3 ps of the mean at SS on ``core_clk`` and 16.3 ps
+(55.5 ps on ``core_clk``, 50 ps on ``bus_clk``). On run 17 every port
+register is within 32.3 ps of the mean at SS on ``core_clk`` and 16.1 ps
 on ``bus_clk``.
 
 Port timing
@@ -491,8 +490,8 @@ the period outside, as the constraints give them. The models carry no
 derates, because the timing model drops the constraints' 5% and 10%
 derates, and the top applies its own to the models' arcs. The sign-off
 timing of the slice with its derates is therefore a few percent worse
-than these figures. At sign-off of run 16 every input and output met
-its setup budget at every corner.
+than these figures. At sign-off of run 17 every input and output met
+its setup and hold at every corner.
 
 A clock-to-output table is indexed by the load on the port's net outside
 the slice. It is written with no load on the outputs, so its value at the
@@ -567,7 +566,7 @@ from each ``scan_in`` port.
 
    * - Chain
      - Clock
-     - Flip-flops (run 16)
+     - Flip-flops (run 17)
      - ``scan_in``
      - ``scan_out``
    * - 0 to 6
@@ -594,7 +593,7 @@ for ``bus_clk``) pass before the next rising edge of that clock. Keep two
 idle cycles of each clock between a change of ``scan_en`` and the next
 capture or shift edge. The functional constraints give ``scan_en`` two
 cycles on that basis, and the scan shift testbench stops with an error on
-an edge that comes sooner. All 8 chains shift in simulation of run 16's
+an edge that comes sooner. All 8 chains shift in simulation of run 17's
 final netlist (``make scan-shift``).
 
 Power
@@ -635,7 +634,7 @@ onto them.
 IR drop
 ~~~~~~~
 
-signoff's ir check of run 16 fed each net over its 19 M9 pin shapes as
+signoff's ir check of run 17 fed each net over its 19 M9 pin shapes as
 ideal supplies, with 117.6 mW of power on the workload at TT. The static
 drop inside the slice is then 0.89% on ``VDD`` (6.24 mV, at a state
 macro) and 0.95% on ``VSS`` (6.62 mV, at a macro clock buffer), against
@@ -680,8 +679,8 @@ estimates.
      - State, two clock pins each
      - 4.98 mW
 
-In run 15 the macros drew 99.1 mW of the slice's 117.5 mW; run 16's
-total is 117.6 mW, and its macros' share was not read out. For 16 slices
+In run 15 the macros drew 99.1 mW of the slice's 117.5 mW; the totals
+of runs 16 and 17 are 117.6 mW, and their macros' share was not read out. For 16 slices
 run 15's figures give about 1.59 W of macro power and 1.88 W in all.
 
 Checks
@@ -722,25 +721,29 @@ made 30 ps smaller.
 What was run
 ------------
 
-On run 16's layout, ``make views`` (inside ``make signoff``, 3 threads a
-session) built every view and passed its check, ``make views-commit``
-committed the abstract and the models, and ``signoff run --only
-rebuilt`` then passed its 4 items, and ``make views-case`` saw the
-check fail on all five damaged copies of run 16's views. No chip-level flat timing, abstract placement or GDS merge of the
-slice has been run.
+On run 17's layout, ``make views`` (3 threads a session) built every view
+and passed its check, and ``make views-commit`` committed the abstract
+and the models. ``make signoff`` then built the views again from the same
+layout, equal to the committed ones byte for byte, and its whole
+``signoff run`` passed ``rebuilt`` (4 items) with every other group.
+``write_timing_model`` writes the timing groups of a pin that two clocks
+time (``scan_en``) in either order from one session to the next, so
+``make views`` puts each pin's timing groups in a fixed order
+(``scripts/liberty_arc_order.py``); without it, a first whole run on run
+17's layout had failed ``rebuilt`` on the slow model. ``make views-case``
+saw the check fail on all five damaged copies of run 17's views. No
+chip-level flat timing, abstract placement or GDS merge of the slice has
+been run.
 
 Known limits
 ------------
 
-Every open miss of the slice is listed in ``signoff/pending``. On run 16
-they are:
-
-* Hold misses by up to 11.4 ps at FF (7 endpoints), 6.7 ps at TT and
-  0.07 ps at SS on scan steps inside the fill link's slot groups, in both
-  functional and shift modes, and by 6.6 ps at SS in shift on
-  ``core_rst_n`` into the core reset synchronizer. Setup, port skew and
-  clock slew are met in both modes at every corner.
-* One pin exceeds 320 ps of slew at SS, at 337.8 ps.
+The whole sign-off run passes on run 17's layout, and the slice has no
+open miss (there is no ``signoff/pending``). Its hold slack is small:
++4.5 ps at FF, +5.8 ps at TT and +8.2 ps at SS after the 8 ps of
+uncertainty. Hold inside a block can read a few ps worse in flat timing
+at the top than in the block alone, so time the slice's hold paths flat
+at the top if you can (this was not run).
 
 signoff's DRC ran on 139 of the 693 windows of the layout and found no
 violation there, so the GDS that you merge has been checked only in those

@@ -10,7 +10,7 @@ Every figure rests on the typical-only SRAM views and is an estimate.
 ``signoff.csv`` is generated: ``signoff run --record`` (through ``make
 signoff SIGNOFF_ARGS=--record``) writes the main figures of a whole run
 there, and signoff's record check compares later runs with them. Its
-figures come from run 16 (every group, with ``make signoff``).
+figures come from run 17 (every group, with ``make signoff`` on run 17's layout).
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +175,13 @@ figures come from run 16 (every group, with ``make signoff``).
      - 0 router violations after the ECO's route; signoff routing, DRC and LVS pass
      - 65,411 standard cells without taps and fill (``check_floorplan``)
      - 9,056.5 at sign-off
+   * - `17-eco-rounds <17-eco-rounds/record.rst>`_
+     - ``a4a4133`` (RTL), ``7d2fc18`` (flow), ``2c04778`` (views)
+     - run 16's stages to the ECO, then ``make`` at the new commits: the repair rounds, finish, views and two whole signoff runs with --record
+     - +75.3 ps extracted after the ECO; +75.2 ps after the round and at sign-off
+     - included in the sign-off figure
+     - -12.4 ps extracted after the ECO; +4.9 ps after the round; +8.2 ps (SS), +5.8 ps (TT), +4.5 ps (FF) at sign-off, the same in shift
+     - 0 after the first global route (run 16)
+     - 0 router violations after the round's route; signoff routing, DRC and LVS pass
+     - 65,470 standard cells without taps and fill (``check_floorplan``)
+     - 9,065.5 at sign-off

@@ -4,7 +4,7 @@ Repair rounds on the extracted ECO result
 This run adds a stage after the ECO: rounds that time every net from the
 extraction of the routed database, repair what still fails, and route
 only the nets that they changed (flow/eco_rounds.tcl, flow/eco_extract.tcl,
-commit ``COMMIT_FLOW``). Its stages up to the ECO are run 16's: the run's
+commits ``a7e3099`` to ``7d2fc18``). Its stages up to the ECO are run 16's: the run's
 build folder is a copy of run 16's, whose ECO result became the new
 stage's input, and ``make`` in a clone of the new commit redid the rounds
 and every later stage. The ECO's script changed after run 16 only by
@@ -94,3 +94,105 @@ load SS and FF; hold is the worse of the two).
 The route of the 106 nets moved setup by 0.1 ps and hold by 0.1 ps
 against the round's own view. The whole stage took 35 minutes, most of
 it the router's two sweeps over the die.
+
+The clock tree
+--------------
+
+``make clock-report`` on the final database with its extraction, at SS.
+The rounds add no clock buffer, so the tree is run 16's with the
+round's wires.
+
+.. code-block:: text
+
+   core_clk registers                9363  -30.1   +0.0  +33.9  spread 64.1  slew 63.5
+   core_clk port registers           3387  -26.2   +1.7  +32.1  spread 58.3  slew 52.1
+   core_clk macros of the north row     8  -42.7   -8.6  +34.8  spread 77.5  slew 64.4
+   core_clk macros of the south band    9  -35.5   -6.8  +16.9  spread 52.4  slew 64.7
+   core_clk macros of the south row     8   -4.3   +7.5  +17.3  spread 21.6  slew 65.6
+   clock_report: core_clk at slow, mean insertion 501.4 ps, global skew 77.5 ps (458.7 to 536.3), port registers within 32.1 ps of the mean, worst slew 65.6 ps
+   clock_report: bus_clk at slow, mean insertion 309.1 ps, global skew 25.1 ps (299.7 to 324.8), port registers within 12.1 ps of the mean, worst slew 23.7 ps
+
+(Rows shortened: group, count, earliest, mean and latest arrival from the
+registers' mean, spread and worst slew, in ps.)
+
+Sign-off
+--------
+
+The first whole ``signoff run -j 12 --record`` on the final layout,
+inside ``make signoff`` at commit ``44d2f8d``, passed 28 groups and
+failed ``rebuilt`` alone: the slow model that ``make signoff`` had just
+built listed ``scan_en``'s ``bus_clk`` arcs before its ``core_clk`` arcs,
+and the committed one, built by ``make views`` from the same layout half
+an hour before, the other way round; the typical and fast models were
+equal. ``write_timing_model`` writes the timing groups of a pin that two
+clocks time in either order. The views now put each pin's timing groups
+in a fixed order (scripts/liberty_arc_order.py, commit ``09461ba``); run
+on both slow models, it made them equal, and on a file with no timing
+group it fails. The views were built and committed again, and the
+second whole run, ``make signoff SIGNOFF_ARGS="-j 12 --record"`` at
+commit ``2c04778`` (20 minutes for the signoff run), ended in SIGNOFF
+PASS, with the views that it had built equal to the committed ones byte
+for byte. ``make views-case`` then saw the views check fail on all five
+damaged copies of run 17's views. The own checks passed on the final
+database both times: scan shift through all 8 chains, four-state reset,
+no 256x256 macro, and the floorplan check (65,470 standard cells, 17.6%
+SLVT, utilization 53.9%).
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=9065.5 wire_length_um=1.0271e+06 power_mw=117.64 period_ns=1.111 setup_slack_ns=0.075237 hold_slack_ns=0.004542
+   pass setup/func/SS: 0.075237 ns (at least 0), u_lock_manager/d_kind[2]$_SDFF_PP0_/QN to u_data_path/u_fill_link/g_slot[2].u_gate/u_icg/ENA
+   pass hold/func/FF: 0.004542 ns (at least 0), pt_in[417] to u_passthrough/g_bank[13].stage1[1]$_DFF_P_/D
+   pass hold/shift/SS: 0.008215 ns (at least 0), u_data_path/g_buffer[0].beat[236]$_DFF_P_/QN to u_data_path/g_buffer[4].beat[245]$_DFF_P_/SI
+   pass port_skew/func/SS/core_clk: 0.032253 ns (at most 0.05555), ... 0 of 9363 port registers over
+   pass slew/func/TT: 49.395 ps (at most 60), u_data_path/m_respond$_SDFF_PP0_/CLK; 0 of 10421 pins over
+   pass slew/func/SS: 0 pins over; worst place19493/A 0.2805 ns (at most 0.32)
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   SIGNOFF PASS l2_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Run 16
+     - Run 17
+   * - Setup, worst SS / TT / FF (func)
+     - +75.3 / +186.3 / +245.6 ps
+     - +75.2 / +186.3 / +245.6 ps
+   * - Hold, worst SS / TT / FF (func)
+     - -0.07 / -6.7 / -11.4 ps (1, 1, 7 endpoints)
+     - +8.2 / +5.8 / +4.5 ps
+   * - Hold in shift, worst SS / TT / FF
+     - -6.6 ps at SS, ``core_rst_n`` into the core reset synchronizer (2)
+     - +8.2 / +5.8 / +4.5 ps
+   * - core_clk port registers from the mean, SS / TT / FF
+     - 32.3 / 24.5 / 24.9 ps
+     - 32.3 / 24.5 / 25.0 ps (none over 55.5 ps)
+   * - Clock-pin slew at TT
+     - 52.1 ps
+     - 49.4 ps, none over 60 ps
+   * - Data slew at SS
+     - 1 pin over 320 ps, 337.8 ps
+     - none over; worst 280.5 ps
+   * - Power, cell area
+     - 117.6 mW, 9,056.5 um2
+     - 117.6 mW, 9,065.5 um2
+   * - IR drop VDD / VSS
+     - 0.89% / 0.95%
+     - 0.89% / 0.95%
+   * - Standard cells, SLVT share, utilization
+     - 65,411, 17.6%, 53.9%
+     - 65,470, 17.6%, 53.9%
+   * - Mutants (all / control), coverage
+     - 28 of 30 / 20 of 20, 100% / 100%
+     - 28 of 30 / 20 of 20, 100% / 100%
+
+What is left
+------------
+
+The layout meets every sign-off limit and is signed off. Not done: the clock tree's own
+design targets (77.5 ps of global skew over registers and macro pins at
+SS against about 40 ps, 501 ps of mean insertion against about 350 ps;
+the ECO still puts 444 delay buffers on the leaves), the ECO's full
+reroute and its 10,400 or so hold buffers, and a ``make signoff`` of one
+commit from an empty build folder, which release 1.0 needs.
