@@ -115,6 +115,24 @@ round's wires.
 (Rows shortened: group, count, earliest, mean and latest arrival from the
 registers' mean, spread and worst slew, in ps.)
 
+One gated tree read leaf by leaf
+--------------------------------
+
+A session outside the flow read the tree under the clock gate of fill-link
+slot 1 on the final database with its extraction, at SS. The gate drives
+267 registers spread over about 100 by 120 um of the north band and the
+channels beside it, through 59 leaf buffers (BUFx8, 2 to 7 registers
+each) and 31 dummy loads that the tree builder added; the ECO put 77 of
+its 444 delay buffers (BUFx2, one or two before a leaf) in this tree
+alone. The leaves' registers still arrive from 477.1 to 517.1 ps, round
+a core_clk mean of 501.4 ps. Before the ECO, 44 of its leaves read 20 to
+36 ps early (the ECO's log of run 16), while at the clock-tree stage, on placement estimates,
+the slot trees' means lay within 6 ps of the registers' mean (run 16's
+clock report). The gated trees are therefore balanced to the placement
+estimate and put right leaf by leaf after routing; balancing the gates
+on the global-route estimate, which reproduces the routed clock, would
+move that delay to one place before each gate. Not tried.
+
 Sign-off
 --------
 

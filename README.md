@@ -34,8 +34,7 @@ RTL of commit `a4a4133` (bench of `cc4bcf9`), the flow of commit
 `7d2fc18` and the views of commit `2c04778`, `make signoff` with `signoff
 run --record` over every group (which wrote `runs/signoff.csv`). The own
 checks ran on the same layout. `make ci` passed on a clean clone of
-commit `7d2fc18` in 22 minutes; the later commits change the views'
-generator, the committed views, the records and the documents. Flow
+commit `4dbf1fe` in 21 minutes. Flow
 figures rest on the typical-only SRAM views, so they are estimates. The
 slice is one flat level, so the timing that signoff reports on it is the
 flat timing.
