@@ -40,7 +40,7 @@ views_step = echo "views: $(1)"; start=$$(date +%s); \
   ( $(3) ) > $(VIEWS_WORK)/$(2).log 2>&1 || { tail -n 20 $(VIEWS_WORK)/$(2).log; echo "views: FAIL $(1), see $(VIEWS_WORK)/$(2).log"; exit 1; }; \
   echo "views: $(1) done in $$(( $$(date +%s) - start )) s"
 
-.PHONY: views views-check views-case views-commit
+.PHONY: views views-check views-case views-commit views-order-case
 
 views:
 	@echo "views: from $(VIEWS_SOURCE)"
@@ -101,3 +101,18 @@ views-case:
 	@$(call views_case,swapped_corners,not faster at fast)
 	@$(call views_case,wrong_arc,differ from the layout's own slow timing)
 	@echo "views: the check failed on every damaged copy"
+
+# Put two orders of the same timing groups in order, require equal results,
+# and require the script to fail on a file with no timing group
+VIEWS_ORDER_CASES = $(VIEWS_ROOT)/tests/cases/liberty_order
+VIEWS_ORDER_LOGS = $(VIEWS_ROOT)/build/cases/liberty_order
+views-order-case:
+	@mkdir -p $(VIEWS_ORDER_LOGS)
+	python3 $(VIEWS_ROOT)/scripts/liberty_arc_order.py $(VIEWS_ORDER_CASES)/bus_first.lib $(VIEWS_ORDER_LOGS)/bus_first.lib
+	python3 $(VIEWS_ROOT)/scripts/liberty_arc_order.py $(VIEWS_ORDER_CASES)/core_first.lib $(VIEWS_ORDER_LOGS)/core_first.lib
+	tail -n +3 $(VIEWS_ORDER_LOGS)/bus_first.lib > $(VIEWS_ORDER_LOGS)/bus_first.body
+	tail -n +3 $(VIEWS_ORDER_LOGS)/core_first.lib > $(VIEWS_ORDER_LOGS)/core_first.body
+	cmp $(VIEWS_ORDER_LOGS)/bus_first.body $(VIEWS_ORDER_LOGS)/core_first.body
+	! cmp -s $(VIEWS_ORDER_CASES)/core_first.lib $(VIEWS_ORDER_LOGS)/core_first.lib
+	! python3 $(VIEWS_ROOT)/scripts/liberty_arc_order.py $(VIEWS_ROOT)/tests/cases/def_split/layers.lef $(VIEWS_ORDER_LOGS)/no_timing.lib
+	@echo "views: the arc order case passed"

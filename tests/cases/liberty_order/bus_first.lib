@@ -1,0 +1,37 @@
+/* Hand-written case for scripts/liberty_arc_order.py: scan_en's bus_clk
+   arcs come before its core_clk arcs. */
+library (case) {
+  cell (l2_slice) {
+    pin("scan_en") {
+      direction : input;
+      timing() {
+        related_pin : "bus_clk";
+        timing_type : hold_rising;
+        rise_constraint(scalar) {
+          values("-117.32966");
+        }
+      }
+      timing() {
+        related_pin : "bus_clk";
+        timing_type : setup_rising;
+        rise_constraint(scalar) {
+          values("524.76068");
+        }
+      }
+      timing() {
+        related_pin : "core_clk";
+        timing_type : hold_rising;
+        rise_constraint(scalar) {
+          values("301.95874");
+        }
+      }
+      timing() {
+        related_pin : "core_clk";
+        timing_type : setup_rising;
+        rise_constraint(scalar) {
+          values("537.44238");
+        }
+      }
+    }
+  }
+}

@@ -78,7 +78,7 @@ be a link to a cache folder.
 | `make views` | the hand-off views from the final database into `build/views`, checked against the final layout; see the Hand-off views document |
 | `make views-commit VIEWS_RUN=RUN` | after `make views` on the layout of the run recorded last: copies the abstract and the three timing models into `views/` and writes the generated tables of the Hand-off views document |
 | `make check-floorplan check-flow check-no-256x256 check-early` | the flow's own checks on the placed design (`FLOW_CHECK_ODB` names another database) |
-| `make check-cases`, `scan-shift-case`, `scan-enable-case`, `xcheck-case`, `views-case`, `def-split-case` | run each own check on its bad input in `tests/cases` and fail unless the check fails |
+| `make check-cases`, `scan-shift-case`, `scan-enable-case`, `xcheck-case`, `views-case`, `views-order-case`, `def-split-case` | run each own check on its bad input in `tests/cases` and fail unless the check fails; `views-order-case` also requires two orders of one model's timing groups to come out equal |
 | `make flow-timing`, `make flow-image` | slow-corner timing report and the layout picture of the placed design |
 | `make clock-report` | clock arrivals, spread and slew by group (clock gate, band, macro row, port registers) at one corner, from placement estimates or, with `CLOCK_REPORT_SPEF`, an extraction (`CLOCK_REPORT_ODB` names the database) |
 
