@@ -214,3 +214,21 @@ SS against about 40 ps, 501 ps of mean insertion against about 350 ps;
 the ECO still puts 444 delay buffers on the leaves), the ECO's full
 reroute and its 10,400 or so hold buffers, and a ``make signoff`` of one
 commit from an empty build folder, which release 1.0 needs.
+
+A clean run of the same flow, stopped
+-------------------------------------
+
+A first ``make signoff`` of commit ``44d2f8d`` from a clean clone into an
+empty build folder, started while this run's signoff run was going, was
+killed by the kernel (signal 9) 16 minutes into detailed routing, at
+28.7 GB: a detailed route and ``signoff run -j 12`` do not fit side by
+side. A second, of commit ``4dbf1fe`` with nothing heavy beside it,
+wrote synthesis, floorplan, placement, clock-tree, global-route and
+detailed-route databases equal byte for byte to run 16's (which this run
+reuses). Its ECO printed the same figures as run 16's (444 clock delay
+buffers, setup +63.4 ps and hold -5.8 ps after repair, 11,089 more cells,
+46,147 nets rerouted) and the same router violation counts, and the
+extraction of its result equals run 16's line for line but the date; its
+database differs from run 16's only in the path of the extraction rules
+that it holds (``/work/rel17`` against ``/work/rel``). It was stopped by
+hand as the repair rounds began, so it is not a release run.

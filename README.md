@@ -109,7 +109,10 @@ floorplan, scan, layer and SLVT targets.
 - Release 1.0 is not made: it needs `make signoff` from a clean checkout
   of one commit with an empty build folder, then `signoff run
   signoff/l2_slice.toml --release`. That takes about 4.5 hours on 8
-  threads.
+  threads, with nothing heavy beside it (a detailed route and `signoff run
+  -j 12` together ran out of memory). A clean run of commit `4dbf1fe`
+  reproduced run 16's databases through the ECO before it was stopped
+  (run 17's record).
 - The clock tree meets sign-off's port skew and slew but not its own
   design targets: 77.5 ps of `core_clk` skew over registers and macro
   pins at SS (64.1 ps over the registers), against about 40 ps, and 501 ps
