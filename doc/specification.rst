@@ -614,8 +614,10 @@ Scan and clock gating
 Each register bank has an integrated clock gate (``ICGx1_ASAP7_75t_R``
 behind the ``l2_clock_gate`` wrapper) with ``scan_en`` on its test enable.
 Before the clock tree is built, the flow swaps each gate for
-``ICGx2_ASAP7_75t_SL``, whose enable setup at SS is 35 ps against 57 ps,
-because several enables come from ports late in the cycle. The flow
+``ICGx4_ASAP7_75t_SL``, because several enables come from ports late in
+the cycle (the SLVT gate's enable setup at SS is 35 ps for the x2 size
+against 57 ps for ``ICGx1_ASAP7_75t_R``), and splits the wide gates into
+local copies (see Clock trees). The flow
 inserts scan and stitches 8 chains. The RTL has 9,364 flip-flops on
 ``core_clk`` (see Sizes), and synthesis merges one pair of equal registers,
 which leaves 9,363 to spread over chains 0 to 6.
@@ -641,37 +643,58 @@ the scan wire (24.8 to 49.9 mm).
 Clock trees
 -----------
 
-The clock trees are built by the flow's own clock script around the tree
-builder. Before the tree is built, the 25 macro clock pins are taken off
-``core_clk``, because the tree builder would give the macros a tree of their
-own that arrives well before the registers. The tree builder then builds
-both trees from their ports. It balances each clock gate as a single sink
-and overshoots, so that small gated groups arrived about 100 ps after the
-256-register banks. The script therefore removes its delay buffers,
-measures the mean clock arrival of each gate's registers, and puts buffers
-before the early gates until every group of a clock arrives within about
-10 ps of the latest one. The buffers are legalized before each measurement,
-because a chain stacked on its gate measures up to 80 ps early. The registers without a gate, such as the reset
-synchronizers, are groups of one. Before that balancing, each macro clock
-pin is hung on the nearest leaf of the ungated ``core_clk`` tree: a buffer
-at the leaf drives the wire to the pin, and buffers are added beside the
-pin until it arrives within 15 ps of the latest gated group; after the
-balancing, more are added until it is within 15 ps of the registers'
-mean, so the macros see the register tree's latency. Hung on after the
-balancing, as up to run 15, the pins took the nearest early leaf, often a
-delay buffer before a clock gate, and the gate behind it arrived late.
+The clock trees are built by the flow's own scripts, with the tree builder
+for ``bus_clk`` only:
 
-The ``core_clk`` tree is rooted near the middle of the die by the tree
-builder, and the ``bus_clk`` groups of the west and east pass-through stages
-are balanced to each other by the same script. After the tree the SDC is
-read again with the tree in place, so that the port budgets count from the
-registers' mean arrival, and timing is then repaired.
+- Gates split by place. Every clock gate whose registers number more than
+  24 or spread over more than 40 um (half perimeter of their box) is split:
+  its registers are clustered by place, and each cluster gets a copy of the
+  gate at its centre, on the same clock, enable and test-enable nets. The
+  function is that of the one gate. Up to run 17 the 256-register gates
+  (write-beat buffers, fill-link slots and others), whose registers lie
+  next to the data macros that they feed across about 100 by 125 um, had
+  subtrees of about 145 ps below the gate, which set the latency of the
+  whole tree.
+- Direct drive. Each ``core_clk`` gate copy, an ``ICGx4_ASAP7_75t_SL``,
+  clocks its registers with no buffer.
+- A designed ``core_clk`` top tree. A BUFx16f at the pin on the south edge
+  and a BUFx24 every 100 um form a trunk to a root at the centre of the
+  sinks; below the root, a quad tree of uniform depth parts the sinks at
+  the median of the longer side of their box, and each half again, and
+  puts a buffer at the centre of each part, so every sink sits the same
+  number of buffers below the root (three levels: 4 and 16 BUFx16f, 64
+  BUFx12f leaves). Its sinks are the gates' clock pins, the two registers
+  without a gate, and the 25 macro clock pins.
+- Macro pins on the same tree. A BUFx4 beside each macro clock pin keeps
+  the pin's load off the leaf, and more are added beside the pin until it
+  arrives within 15 ps of the latest gated group, and after the balancing
+  within 15 ps of the registers' mean, so the macros see the register
+  tree's latency.
+- Balancing. The script measures the mean clock arrival of each gate's
+  registers and puts BUFx2 delay buffers before the early gates, a number
+  sized by the step measured on each group, in three passes that add
+  buffers to groups still early and take them off groups that overshot,
+  toward a target fixed at the latest group's mean before balancing. The
+  buffers are legalized before each measurement, because a chain stacked
+  on its gate measures up to 80 ps early. The registers without a gate,
+  such as the reset synchronizers, are groups of one.
+
+The tree builder builds ``bus_clk`` from its port and the trees under the
+``bus_clk`` gates; its own delay buffers are taken out, and the
+``bus_clk`` groups of the west and east pass-through stages are balanced
+to each other by the same script. After the tree the SDC is read again
+with the tree in place, so that the port budgets count from the registers'
+mean arrival, and timing is then repaired. On run 17's placement, at the
+clock-tree stage with placement estimates, this put the ``core_clk``
+registers and macro pins within 39.1 ps at a mean of 380.8 ps at SS,
+against 88.2 ps and 512.5 ps for the tree of run 17 (run 18's record);
+the routed figures are not yet measured.
 
 The global router keeps a clock net on the clock layers (M4 to M7) only
 when the net drives no register, and routes any other clock net as a leaf
-on the signal layers. The tree builder leaves a few registers on
-second-level nets of up to 230 um, which were then routed largely on M2
-and M3 and delayed every leaf below them. Before global routing, the
+on the signal layers. The tree builder left a few registers on
+second-level nets of up to 230 um (run 08), which were then routed largely
+on M2 and M3 and delayed every leaf below them. Before global routing, the
 registers of any clock net that is longer than 40 um and also drives
 buffers are therefore put behind a buffer of their own.
 

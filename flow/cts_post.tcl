@@ -94,8 +94,8 @@ foreach inst [$block getInsts] {
 }
 
 # Delay the early groups of each clock to its latest group
-# One buffer goes before each early gate or register first, to measure its
-# delay there, and the rest follow in two passes sized from that.
+# A BUFx2 goes before an early gate or register for each step of delay
+# that it lacks (see the passes below).
 # The hook is sourced inside a procedure, so the count is global.
 set ::gate_delays 0
 proc delay_gate {gate} {
@@ -135,58 +135,25 @@ foreach inst [$block getInsts] {
   dict lappend gates $clock [list $inst [list $pin]]
 }
 
-# Hang the macro clock pins on the register tree before balancing
-# Each pin is fed from the nearest leaf of the ungated core_clk tree: a
-# BUFx4 at the leaf drives the wire to the pin, and BUFx4 are added in
-# series beside the pin until it arrives within 15 ps of the latest gated
-# group, which the balancing below then brings the registers to. Hung on
-# after the balancing, as up to run 15, the pins took the nearest early
-# leaf, which was often a delay buffer before a clock gate: in run 15
-# gate_delay_143 (BUFx2) fed the write-beat buffer 6's gate and four macro
-# buffers 55 um away, its slew reached 136 ps, and that gate's 256
-# registers arrived 47 ps after the mean at the clock-tree stage.
-set leaves {}
-set nets [list [[$block findBTerm core_clk] getNet]]
-while {[llength $nets] > 0} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set name [[$inst getMaster] getName]
-    if {[regexp {^BUF} $name]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend nets $output
-      }
-    } elseif {[regexp {^(ICG|SDF|DFF)} $name]} {
-      set driver [$net getFirstOutput]
-      if {$driver ne "NULL" && [lsearch -exact $leaves [$driver getInst]] < 0} {
-        lappend leaves [$driver getInst]
-      }
-    }
-  }
-}
-puts "cts: [llength $leaves] leaf buffers on the ungated core_clk tree"
-
-# The clock script took the macro pins off core_clk
-set macro_clock_pins {}
+# Buffer the macro clock pins on the top tree's leaves
+# The top tree (flow/cts_tree.tcl) puts the 25 macro clock pins on its
+# leaves with the clock gates. A BUFx4 beside each pin keeps the pin's load
+# off the leaf, and more BUFx4 are added in series beside the pin until it
+# arrives within 15 ps of the latest gated group, which the balancing below
+# then brings the registers to. Up to run 17 the pins were hung on the
+# tree builder's nearest leaf through a BUFx4 at that leaf, which drove
+# up to 88 um of wire to the pin.
+set macro_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq "NULL" && [regexp {clk$} [[$iterm getMTerm] getName]]} {
-      lappend macro_clock_pins $iterm
+    if {![regexp {clk$} [[$iterm getMTerm] getName]]} continue
+    if {[$iterm getNet] eq "NULL"} {
+      error "cts: macro clock pin [$inst getName]/[[$iterm getMTerm] getName] is not on the top tree"
     }
+    lappend macro_pins $iterm
   }
 }
-puts "cts: [llength $macro_clock_pins] macro clock pins to connect"
-
-# The latest gated group sets the target
-set macro_target 0.0
-foreach entry [dict get $gates core_clk] {
-  set macro_target [expr {max($macro_target, [mean_arrival [lindex $entry 1]])}]
-}
-puts [format "cts: macro clock pins aimed at %.1f ps, the latest core_clk group" $macro_target]
 
 # Add a buffer before one pin, fed from a net
 # The hook is sourced inside a procedure, so the count is global.
@@ -206,33 +173,35 @@ proc macro_buffer {iterm feed x y} {
   $buffer setPlacementStatus PLACED
 }
 set pending {}
-foreach iterm $macro_clock_pins {
+foreach iterm $macro_pins {
   set macro [$iterm getInst]
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  # The first buffer stands at the leaf, the rest beside the pin
   set macro_box [$macro getBBox]
   if {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax])} {
     set place_x [expr {[$macro_box xMin] - 3 * $dbu}]
   } else {
     set place_x [expr {[$macro_box xMax] + 2 * $dbu}]
   }
-  lassign [$best getLocation] leaf_x leaf_y
-  macro_buffer $iterm [[$best findITerm Y] getNet] $leaf_x $leaf_y
+  set leaf [[[$iterm getNet] getFirstOutput] getInst]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  macro_buffer $iterm [$iterm getNet] $place_x $pin_y
   lappend pending [dict create iterm $iterm pin "[$macro getName]/[[$iterm getMTerm] getName]" \
-    leaf [$best getName] distance [expr {$best_distance / double($dbu)}] x $place_x y $pin_y stages 1]
+    leaf [$leaf getName] distance [expr {(abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)) / double($dbu)}] \
+    x $place_x y $pin_y stages 1]
 }
+puts "cts: [llength $macro_pins] macro clock pins buffered on the top tree's leaves"
+
+# The latest gated group sets the target
+detailed_placement
+estimate_parasitics -placement
+set macro_target 0.0
+foreach entry [dict get $gates core_clk] {
+  set macro_target [expr {max($macro_target, [mean_arrival [lindex $entry 1]])}]
+}
+puts [format "cts: macro clock pins aimed at %.1f ps, the latest core_clk group" $macro_target]
+
 # Add buffers beside each pin until it arrives within 15 ps of a target
 # It gives the entries back with their stage counts.
 proc macro_top_up {entries target} {
@@ -260,6 +229,28 @@ proc macro_top_up {entries target} {
 }
 set macro_entries [macro_top_up $pending $macro_target]
 
+# Take out the delay buffer next to a gate or register, if there is one
+proc undelay_gate {gate} {
+  set clock_pin [$gate findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    set clock_pin [$gate findITerm A]
+  }
+  set net [$clock_pin getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match gate_delay_* [[$driver getInst] getName]]} {
+    return 0
+  }
+  set buffer [$driver getInst]
+  set feed [[$buffer findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $feed
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  incr ::gate_delays_removed
+  return 1
+}
+set ::gate_delays_removed 0
+
 dict for {clock entries} $gates {
   set count [llength $entries]
   set before {}
@@ -272,18 +263,31 @@ dict for {clock entries} $gates {
   puts [format "cts: %s, %d groups, means %.1f to %.1f ps" $clock $count \
     [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 
-  # Add buffers in three passes, each sized by the delay measured so far
+  # Bring each group to the latest group's mean in three passes
+  # The first pass counts 20 ps per buffer; the later ones use the step
+  # measured on the group, add buffers to a group still early by more than
+  # half a step and take them out of one late by more than half a step.
+  # The target stays at the latest group before balancing: raised to the
+  # latest mean after each pass, it climbed with each overshoot.
+  set target [tcl::mathfunc::max {*}$means]
   for {set pass 0} {$pass < 3} {incr pass} {
-    set target [tcl::mathfunc::max {*}$means]
     set changed 0
     for {set i 0} {$i < $count} {incr i} {
       set mean [lindex $means $i]
-      if {$mean >= $target - 8.0} continue
       set placed [lindex $buffers $i]
-      set step [expr {$placed > 0 ? max(([lindex $means $i] - [lindex $before $i]) / $placed, 5.0) : 1e9}]
-      set more [expr {$placed > 0 ? max(int(round(($target - $mean) / $step)), 1) : 1}]
-      for {set k 0} {$k < $more} {incr k} {
-        delay_gate [lindex $entries $i 0]
+      set step [expr {$placed > 0 ? max(([lindex $means $i] - [lindex $before $i]) / $placed, 5.0) : 20.0}]
+      set more [expr {int(round(($target - $mean) / $step))}]
+      if {$more > 0} {
+        for {set k 0} {$k < $more} {incr k} {
+          delay_gate [lindex $entries $i 0]
+        }
+      } elseif {$more < 0 && $placed > 0} {
+        set more [expr {max($more, -$placed)}]
+        for {set k 0} {$k < -$more} {incr k} {
+          undelay_gate [lindex $entries $i 0]
+        }
+      } else {
+        continue
       }
       lset buffers $i [expr {$placed + $more}]
       incr changed
@@ -299,10 +303,11 @@ dict for {clock entries} $gates {
     foreach entry $entries {
       lappend means [mean_arrival [lindex $entry 1]]
     }
-    puts [format "cts: %s pass %d, %d groups delayed, means %.1f to %.1f ps" $clock $pass $changed \
+    puts [format "cts: %s pass %d, %d groups changed, means %.1f to %.1f ps" $clock $pass $changed \
       [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
   }
 }
+puts "cts: $::gate_delays_removed delay buffers taken out again"
 puts "cts: $::gate_delays delay buffers put before clock gates and registers"
 
 # Measure the registers of core_clk

@@ -5,8 +5,8 @@
 set_wire_rc -clock -layer M5
 
 # Take the macro clock pins off core_clk
-# The tree builder gives macros a tree of their own, which arrives well before
-# the registers. The pins are hung on the register tree after it is built.
+# The tree builder gave macros a tree of their own, which arrived well before
+# the registers. The top tree below takes them as sinks of its own.
 set ::macro_clock_pins {}
 set clock_net [[[ord::get_db_block] findBTerm core_clk] getNet]
 foreach iterm [$clock_net getITerms] {
@@ -19,11 +19,12 @@ foreach iterm $::macro_clock_pins {
 }
 puts "cts: [llength $::macro_clock_pins] macro clock pins taken off core_clk"
 
-# Swap the clock gates for the SLVT x2 flavour
+# Swap the clock gates for CTS_GATE_MASTER (ICGx4 SLVT)
 # Enables from ports reach the gates late, and ICGx1 RVT takes about 57 ps
-# of setup at SS against 35 ps here, and drives its subtree more slowly.
-# The RTL names ICGx1 RVT, and the function is the same.
-set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+# of setup at SS against 35 ps for ICGx2 SLVT. The x4 drive lets
+# each gate copy clock its registers with no buffer. The RTL names ICGx1
+# RVT, and the function is the same.
+set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_MASTER)]
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
@@ -31,4 +32,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr swapped
   }
 }
-puts "cts: $swapped clock gates swapped for ICGx2_ASAP7_75t_SL"
+puts "cts: $swapped clock gates swapped for $::env(CTS_GATE_MASTER)"
+
+# Split the wide clock gates into local copies, then build the core_clk
+# top tree (see each script)
+source $::env(FLOW_ROOT)/flow/cts_split.tcl
+source $::env(FLOW_ROOT)/flow/cts_tree.tcl
