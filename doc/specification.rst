@@ -653,7 +653,7 @@ for ``bus_clk`` only:
   function is that of the one gate. Up to run 17 the 256-register gates
   (write-beat buffers, fill-link slots and others), whose registers lie
   next to the data macros that they feed across about 100 by 125 um, had
-  subtrees of about 145 ps below the gate, which set the latency of the
+  subtrees of 142 to 152 ps below the gate, which set the latency of the
   whole tree.
 - Direct drive. Each ``core_clk`` gate copy, an ``ICGx4_ASAP7_75t_SL``,
   clocks its registers with no buffer.

@@ -4,7 +4,7 @@
 # of the tree builder's, and a wide gate's tree was slow: the fill link's
 # slot gates and the write-beat buffers' gates each clock 256 registers
 # spread over about 100 by 125 um next to the data macros they feed, and on
-# run 17's clock-tree database their subtrees took about 150 ps below the
+# run 17's clock-tree database their subtrees took 142 to 152 ps below the
 # gate at SS, on top of about 345 ps to reach the gate.
 #
 # Here each gate of either clock whose registers spread over more than

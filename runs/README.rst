@@ -185,3 +185,13 @@ figures come from run 17 (every group, with ``make signoff`` on run 17's layout)
      - 0 router violations after the round's route; signoff routing, DRC and LVS pass
      - 65,470 standard cells without taps and fill (``check_floorplan``)
      - 9,065.5 at sign-off
+   * - `18-designed-clock-tree <18-designed-clock-tree/record.rst>`_
+     - ``a4a4133`` (RTL), ``77c434d`` (flow)
+     - clock tree (trials A to H on run 17's placement) and global route (trial F, which equals G); not routed in detail
+     - +2.2 ps after the clock-tree repair (trial G); +70.0 ps at global route after its repairs (trial F)
+     - included in the setup figure
+     - +5.0 ps after the clock-tree repair, 1,878 hold buffers (trial G); -20.3 ps at global route (trial F)
+     - 2 edges after the first global route (one on M5, one on M6)
+     - not run
+     - not counted
+     - not measured
