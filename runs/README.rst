@@ -193,5 +193,5 @@ figures come from run 17 (every group, with ``make signoff`` on run 17's layout)
      - +5.0 ps after the clock-tree repair, 1,878 hold buffers (trial G); -20.3 ps at global route (trial F)
      - 2 edges after the first global route (one on M5, one on M6)
      - not run
-     - not counted
+     - 51,667 standard cells after the clock tree (trial G; run 17's tree: 54,103)
      - not measured

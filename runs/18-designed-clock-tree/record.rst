@@ -295,11 +295,15 @@ Not run
 -------
 
 - Detailed routing, the ECO, the repair rounds and sign-off on the new
-  tree: the release run of run 17's flow held the machine's memory (a
-  detailed route takes about 35 GB). The targets of the clock tree (about
-  40 ps of skew and 350 ps of mean insertion at SS on the final layout) are
-  judged on the routed tree, so they are still open.
+  tree: the release run (a clean ``make signoff`` of the commit before
+  this change) held the machine's memory, and a detailed route takes about
+  35 GB. The targets of the clock tree (about 40 ps of skew and 350 ps of
+  mean insertion at SS on the final layout) are judged on the routed tree,
+  so they are still open.
 - The clock report on the global routes by group: only the register
   spread that the route stage prints was read.
-- The SLVT share and cell count after the split: 817 more ICGx4 SLVT
-  cells; the floorplan check was not run on this database.
+
+The floorplan check (``make check-floorplan`` on trial G's clock-tree
+database) passed: 51,667 standard cells, 11,917 of them SLVT (23.1%, limit
+32%), utilization 0.521, the eight scan chains as before; on run 17's
+clock-tree database it read 54,103 cells, 20.9% SLVT and 0.525.
