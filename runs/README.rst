@@ -187,7 +187,7 @@ figures come from run 17 (every group, with ``make signoff`` on run 17's layout)
      - 9,065.5 at sign-off
    * - `18-designed-clock-tree <18-designed-clock-tree/record.rst>`_
      - ``a4a4133`` (RTL), ``77c434d`` (flow)
-     - clock tree (trials A to H on run 17's placement) and global route (trial F, which equals G); not routed in detail
+     - clock tree (trials A to I on run 17's placement) and global route (trial F, which equals G); not routed in detail
      - +2.2 ps after the clock-tree repair (trial G); +70.0 ps at global route after its repairs (trial F)
      - included in the setup figure
      - +5.0 ps after the clock-tree repair, 1,878 hold buffers (trial G); -20.3 ps at global route (trial F)

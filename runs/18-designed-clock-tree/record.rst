@@ -149,6 +149,14 @@ before the balancing (299.7 to 389.0 ps against 316.8 to 381.9), and it
 ended at a mean of 388.1 ps, 42.8 ps of skew, port registers within
 20.2 ps, 2,430 delay buffers and 2,233 hold buffers.
 
+Trial I (not kept) was G with a trunk of BUFx16f only and the root at the
+centre of the box round the first level's four buffers, (91.5, 165.0) um
+against G's (92.0, 143.3): the groups spread from 297.6 to 381.2 ps
+before the balancing, and it ended at a mean of 380.4 ps, 42.8 ps of skew,
+port registers within 18.3 ps, 2,332 delay buffers and 2,163 hold buffers.
+The latest group's arrival did not move, so the target stayed where it
+was.
+
 Trial G is trial F's scripts as committed; its clock-tree database equals
 trial F's byte for byte. In C and D the macro pins still hung on the
 nearest leaf of the new tree through a BUFx4 at that leaf, and the worst
