@@ -293,8 +293,9 @@ run 17 kept):
      - +70.0 ps, -20.3 ps
      - +16.5 ps, -37.8 ps
 
-The setup figure before repair is that of the first route with no design
-repair; the design repair after it inserted 41 buffers and resized 221
+The same stage on trial G's database (equal to F's) printed every figure
+of this table again. The setup figure before repair is that of the first
+route with no design repair; the design repair after it inserted 41 buffers and resized 221
 cells (run 16: 44 and 367). Ten pins on the fill link's input banks were
 still over their slew limit after the repairs (up to 397 ps), which the
 ECO repairs with the rest.
