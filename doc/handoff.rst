@@ -9,8 +9,12 @@ chip. Every view is written from the final database of the flow
 views describe exactly one layout.
 
 The figures in this document come from the layout of run 17
-(``runs/17-eco-rounds``), which passes the whole sign-off run, except the power of each macro kind, which comes from run 12, and the
-macros' share of the slice's power, which comes from run 15. The timing and power
+(``runs/17-eco-rounds``), which passes the whole sign-off run, except the
+power of each macro kind, which comes from run 12. Release 1.0 (commit
+``3f7357a``) is this layout: its release run (run 19), a clean
+``make signoff`` of that commit, rebuilt run 17's final database, netlist
+and DEF byte for byte, and its abstract and three timing models equal the
+committed ones byte for byte. The timing and power
 figures rest on the typical-only SRAM views, so they are estimates. The
 tables between the ``begin generated tables`` and ``end generated
 tables`` comments are written from the views by
@@ -679,9 +683,9 @@ estimates.
      - State, two clock pins each
      - 4.98 mW
 
-In run 15 the macros drew 99.1 mW of the slice's 117.5 mW; the totals
-of runs 16 and 17 are 117.6 mW, and their macros' share was not read out. For 16 slices
-run 15's figures give about 1.59 W of macro power and 1.88 W in all.
+In run 19 (release 1.0) the macros drew 99.1 mW of the slice's 117.6 mW
+(signoff's power figures). For 16 slices that gives about 1.59 W of macro
+power and 1.88 W in all.
 
 Checks
 ------

@@ -1238,14 +1238,16 @@ sign-off reads its figures against the limits of the specification.
 
 The runs also answer sign-off's mutants, which come in two draws. Of the 30
 mutants drawn over all modules, 28 are caught. Of the 20 drawn in control
-logic, not counting one that is equivalent to the design, 19 are caught.
-The three survivors, two from the first draw and one from the second,
-change no output that this specification defines, so they stay as they are:
+logic, not counting one that is equivalent to the design, all 20 are caught
+(run 19). The two survivors, both from the first draw, change no output that
+this specification defines, so they stay as they are:
 
 * The reset value of the arbiter's empty-slot count is cleared in the first
   cycle after reset, 128 cycles before ``init_done`` lets the count matter.
 * A tag bit of the line field of a CONFIG is never read, because a CONFIG
   uses only its packet bits and is never compared by line.
-* A fill-bypass select stuck on while no operation is in D loads the bypass
-  register, whose data no output takes without its own response, evict or
-  move flag.
+
+Run 12's control draw left a third survivor, a fill-bypass select stuck on
+while no operation is in D, which loads the bypass register, whose data no
+output takes without its own response, evict or move flag; the control
+draw of the RTL at ``a4a4133`` (run 15 on) has no survivor.

@@ -10,7 +10,8 @@ Every figure rests on the typical-only SRAM views and is an estimate.
 ``signoff.csv`` is generated: ``signoff run --record`` (through ``make
 signoff SIGNOFF_ARGS=--record``) writes the main figures of a whole run
 there, and signoff's record check compares later runs with them. Its
-figures come from run 17 (every group, with ``make signoff`` on run 17's layout).
+figures come from run 17 (every group, with ``make signoff`` on run 17's layout);
+run 19, the release run, wrote them again unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -195,3 +196,13 @@ figures come from run 17 (every group, with ``make signoff`` on run 17's layout)
      - not run
      - 51,667 standard cells after the clock tree (trial G; run 17's tree: 54,103)
      - not measured
+   * - `19-release-1.0 <19-release-1.0/record.rst>`_
+     - ``3f7357a`` (release 1.0; RTL ``a4a4133``)
+     - ``make signoff`` from a clean clone into an empty build folder, then ``signoff run --release``; both SIGNOFF PASS
+     - +75.2 ps at sign-off (SS), +186.3 ps (TT), +245.6 ps (FF)
+     - included in the sign-off figure
+     - +8.2 ps (SS), +5.8 ps (TT), +4.5 ps (FF) at sign-off, the same in shift
+     - 0 after the first global route
+     - 0 router violations after the round's route; signoff routing, DRC and LVS pass
+     - 65,470 standard cells without taps and fill (``check_floorplan``)
+     - 9,065.5 at sign-off
