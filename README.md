@@ -35,7 +35,9 @@ out `3f7357a` to rebuild release 1.0.
 The figures come from run 19, the release run of commit `3f7357a`: the
 RTL of commit `a4a4133` (bench of `cc4bcf9`), `make signoff` with `signoff
 run -j 12 --record` over every group (which wrote `runs/signoff.csv` again,
-unchanged) and the own checks on the same layout. CI_LINE Flow figures rest on the typical-only SRAM views, so they are
+unchanged) and the own checks on the same layout. `make ci` passed on a clean
+clone of commit `a04ac50` in 24 minutes (function 183 s, flow 1,253 s,
+four-state check 12 s, DEF split case 1 s). Flow figures rest on the typical-only SRAM views, so they are
 estimates. The slice is one flat level, so the timing that signoff reports
 on it is the flat timing.
 
