@@ -688,7 +688,8 @@ mean arrival, and timing is then repaired. On run 17's placement, at the
 clock-tree stage with placement estimates, this put the ``core_clk``
 registers and macro pins within 39.1 ps at a mean of 380.8 ps at SS,
 against 88.2 ps and 512.5 ps for the tree of run 17 (run 18's record);
-the routed figures are not yet measured.
+after detailed routing and extraction, before the ECO, it read 64.5 ps at
+a mean of 389.5 ps. Its figures after the ECO are not yet measured.
 
 The global router keeps a clock net on the clock layers (M4 to M7) only
 when the net drives no register, and routes any other clock net as a leaf

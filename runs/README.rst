@@ -188,12 +188,12 @@ run 19, the release run, wrote them again unchanged.
      - 9,065.5 at sign-off
    * - `18-designed-clock-tree <18-designed-clock-tree/record.rst>`_
      - ``a4a4133`` (RTL), ``77c434d`` (flow)
-     - clock tree (trials A to I on run 17's placement) and global route (trial F, which equals G); not routed in detail
-     - +2.2 ps after the clock-tree repair (trial G); +70.0 ps at global route after its repairs (trial F)
+     - clock tree (trials A to I on run 17's placement), global route (trial F, which equals G), and trial G's detailed route extracted; no ECO
+     - +2.2 ps after the clock-tree repair (trial G); +70.0 ps at global route after its repairs (trial F); +28.4 ps extracted after the detailed route (G)
      - included in the setup figure
-     - +5.0 ps after the clock-tree repair, 1,878 hold buffers (trial G); -20.3 ps at global route (trial F)
+     - +5.0 ps after the clock-tree repair, 1,878 hold buffers (trial G); -20.3 ps at global route (trial F); -57.1 ps extracted after the detailed route (G)
      - 2 edges after the first global route (one on M5, one on M6)
-     - not run
+     - 0 router violations after 6 iterations (G); signoff not run
      - 51,667 standard cells after the clock tree (trial G; run 17's tree: 54,103)
      - not measured
    * - `19-release-1.0 <19-release-1.0/record.rst>`_

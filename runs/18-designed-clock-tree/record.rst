@@ -5,8 +5,9 @@ These trials rebuilt the clock-tree stage and judged it at the clock-tree
 stage and on the global routes, on run 17's placement (the databases of
 synthesis to placement are run 16's, byte for byte), on 4 threads each.
 The last of them (trial G) is the flow's clock-tree stage from commit
-``77c434d`` on; it has not been routed in detail, and the slice's
-signed-off layout is still run 17's. Every figure rests on the
+``77c434d`` on; it was routed in detail once and extracted, with no ECO
+after it, and the slice's signed-off layout is still run 17's (release
+1.0). Every figure rests on the
 typical-only SRAM views and is an estimate.
 
 .. image:: cts.png
@@ -300,15 +301,57 @@ cells (run 16: 44 and 367). Ten pins on the fill link's input banks were
 still over their slew limit after the repairs (up to 397 ps), which the
 ECO repairs with the rest.
 
+Detailed route of trial G
+-------------------------
+
+After the release run had ended, the route stage's detailed router ran on
+trial G's global routes (6 threads, 6 iterations, 66 minutes, 33.0 GB
+peak): 22,661 violations after the first iteration, 0 after the sixth.
+An extraction of that database in a session of its own (the ECO's
+procedures: ``read_extracted``, ``read_constraints``) and ``make
+clock-report`` on it read, at SS, against run 16's same stage (whose
+clock tree run 17 and release 1.0 keep):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, detailed route extracted, before the ECO
+     - Trial G
+     - Run 16
+   * - setup, hold
+     - +28.4 ps, -57.1 ps
+     - +13.5 ps, -56.1 ps
+   * - slew or capacitance misses
+     - 90
+     - 96
+   * - ``core_clk`` registers from their mean
+     - -33.5 to +31.0 ps (64.5 ps), mean 389.5 ps
+     - -54.4 to +39.4 ps (93.8 ps)
+   * - ``core_clk`` global skew with the macro pins
+     - 64.5 ps (356.0 to 420.5 ps)
+     - not read at this stage (77.5 ps on the final layout of run 17)
+   * - ``core_clk`` port registers from the mean (limit 55.5 ps)
+     - 31.1 ps
+     - not read at this stage (32.3 ps at sign-off of run 17)
+   * - ``bus_clk`` registers
+     - 40.9 ps, port registers within 11.6 ps
+     - not read at this stage
+
+The macro rows lie within -7.2 to +23.9 ps of the registers' mean. The
+routed tree keeps its mean insertion (389.5 ps against 380.8 ps at the
+clock-tree stage), about 110 ps below run 17's final 501.4 ps, and its
+routed spread before any ECO is below what run 17 reached after the ECO's
+444 delay buffers; it is still above the target of about 40 ps.
+
 Not run
 -------
 
-- Detailed routing, the ECO, the repair rounds and sign-off on the new
-  tree: the release run (a clean ``make signoff`` of the commit before
-  this change) held the machine's memory, and a detailed route takes about
-  35 GB. The targets of the clock tree (about 40 ps of skew and 350 ps of
-  mean insertion at SS on the final layout) are judged on the routed tree,
-  so they are still open.
+- The ECO, the repair rounds and sign-off on the new tree: the release
+  run (a clean ``make signoff`` of the commit before this change) held the
+  machine until the detailed route above could start. The targets of the
+  clock tree (about 40 ps of skew and 350 ps of mean insertion at SS on
+  the final layout) are judged on the final layout, so they are still
+  open.
 - The clock report on the global routes by group: only the register
   spread that the route stage prints was read.
 

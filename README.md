@@ -27,8 +27,8 @@ from commit `cc4bcf9`.
 The commits after the release change the clock-tree stage (run 18,
 commit `77c434d`): the wide clock gates are split by place and the
 `core_clk` tree above them is the project's own. `make signoff` at those
-commits builds a layout that has not been routed or signed off yet; check
-out `3f7357a` to rebuild release 1.0.
+commits builds a layout that has not been through the ECO or signed off
+yet; check out `3f7357a` to rebuild release 1.0.
 
 ## Targets and measured results
 
@@ -114,10 +114,11 @@ floorplan, scan, layer and SLVT targets.
   and 501 ps of mean insertion, against about 350 ps (run 17's `make
   clock-report` on the layout that run 19 reproduced). The ECO adds 444
   delay buffers to it. The tree committed after the release (run 18)
-  reads 39.1 ps and 380.8 ps at the clock-tree stage, and +70.0 ps of
-  setup and -20.3 ps of hold on the global routes (release: +16.5 and
-  -37.8 ps), but has not been routed in detail, so its routed figures are
-  open.
+  reads 39.1 ps and 380.8 ps at the clock-tree stage, +70.0 ps of setup
+  and -20.3 ps of hold on the global routes (release: +16.5 and -37.8 ps),
+  and, routed in detail and extracted before any ECO, 64.5 ps of skew at a
+  mean of 389.5 ps; the ECO, repair rounds and sign-off have not run on
+  it, so its final figures are open.
 - The ECO routes every net again along the kept guides and adds about
   10,400 hold buffers; the repair rounds after it route only what they
   change.
