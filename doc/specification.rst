@@ -710,10 +710,14 @@ and reaches one of them through more than 25 ps of wire is therefore
 split: its loads are parted in two by place, and the part farther from
 the driver gets a copy of the driver, fed from the same net and placed
 beside it. The changed nets are routed again, and the check is made
-twice. After detailed
+twice. The ``core_clk`` top tree is left out of the split: its long nets
+are part of its design, and a copy of its root that the split made in
+run 18's trial G delayed the southern half of the tree by about 20 ps
+once routed. After detailed
 routing the ECO stage measures each leaf's registers on the extracted
-routes and moves the leaves that lie outside a band round the clock's mean
-(40 ps on ``core_clk``, 35 ps on ``bus_clk``). It takes the clock script's
+routes and moves the leaves that lie outside a band of 20 ps round the
+clock's mean on both clocks (40 ps on ``core_clk`` and 35 ps on
+``bus_clk`` up to run 19). It takes the clock script's
 delay buffers off late gated groups and puts delay buffers before early
 leaves, or before the early registers alone where their net also feeds
 other buffers.

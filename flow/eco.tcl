@@ -20,10 +20,16 @@ set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 
 # Balance the clock leaves
-# The bands leave 15 ps of each clock's window (5% of 1,111 and 1,000 ps)
-# for what routing the changed clock nets again moves.
+# The bands keep each clock's registers within 20 ps of their mean, the
+# specification's 40 ps of global skew, which also leaves 35 ps of the
+# port registers' window (5% of 1,111 and 1,000 ps) for what routing the
+# changed clock nets again moves. Up to run 19 the bands were 40 and 35
+# ps, for the port window alone. On run 18's trial G, routed and
+# extracted, with the southern half's 20 ps from the global route's copy
+# of the root taken off (flow/grt_clock.tcl), 38 of 906 core_clk leaves
+# lay outside 20 ps and 86 had a mean below -10 ps.
 source [file join [file dirname [info script]] eco_clock.tcl]
-set clock_edits [eco_balance_clocks {core_clk 40 bus_clk 35}]
+set clock_edits [eco_balance_clocks {core_clk 20 bus_clk 20}]
 
 # Estimate every net from placement, then read the extraction over it
 # A net that the clock edits or the repair add or change is then timed

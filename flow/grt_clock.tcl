@@ -19,6 +19,16 @@
 # took the skew on the global routes from 162 to 276 ps. Only buffers are
 # copied, each as the same cell, so the function is unchanged. It returns
 # the number of copies.
+#
+# The top tree of core_clk (flow/cts_tree.tcl, buffers named clktree_*) is
+# left whole: its nets are long by design, and the clock-tree stage has
+# balanced the groups below it with those nets as they are. On run 18's
+# trial G the split gave the root's net a copy of the root for its two
+# southern branches (160 um of wire, a third of it on M3 to M5) and another
+# to one second-level net; the southern half of the tree then arrived
+# about 20 ps later than the northern half once routed in detail and
+# extracted, and the spread of the core_clk registers on the global routes
+# rose from 49.7 to 54.3 ps.
 
 # Give the latest rising arrival at a pin in ps, or "" if none
 proc grt_clock_arrival {pin} {
@@ -104,6 +114,7 @@ proc grt_split_clock_nets {limit_ps} {
     set driver_inst [$driver getInst]
     # Clock gates are not copied: only buffers, whose copies change no logic
     if {![regexp {^BUF} [[$driver_inst getMaster] getName]]} continue
+    if {[string match clktree_* [$driver_inst getName]]} continue
     # Nets that feed registers or macros directly are leaf clusters and
     # stay whole; the tree builder's dummy loads move with the buffers
     set loads {}
