@@ -176,9 +176,9 @@ the port timing by interface. The Clocks and Port timing sections explain
 how to use them.
 
 .. begin generated tables
-   Written by scripts/handoff_tables.py from the views of run 17; do not edit by hand.
+   Written by scripts/handoff_tables.py from the views of run 20; do not edit by hand.
 
-Pins by side (run 17):
+Pins by side (run 20):
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +265,7 @@ Pins by side (run 17):
      - M4
      - 175.164
 
-Clock insertion delay from the clock pin, in ps (run 17):
+Clock insertion delay from the clock pin, in ps (run 20):
 
 .. list-table::
    :header-rows: 1
@@ -278,36 +278,36 @@ Clock insertion delay from the clock pin, in ps (run 17):
      - Model min / max clock tree path, rising
    * - ``core_clk``
      - SS
-     - 410 / 437 / 470
-     - 401 / 438 / 474
-     - 397 / 479
+     - 331 / 346 / 366
+     - 337 / 350 / 362
+     - 325 / 372
    * - ``core_clk``
      - TT
-     - 309 / 332 / 356
-     - 302 / 328 / 358
-     - 299 / 362
+     - 260 / 272 / 288
+     - 266 / 274 / 283
+     - 255 / 293
    * - ``core_clk``
      - FF
-     - 245 / 271 / 296
-     - 244 / 264 / 290
-     - 242 / 301
+     - 215 / 229 / 244
+     - 224 / 230 / 239
+     - 212 / 248
    * - ``bus_clk``
      - SS
-     - 256 / 265 / 281
+     - 262 / 272 / 283
      - -
-     - 252 / 285
+     - 257 / 286
    * - ``bus_clk``
      - TT
-     - 195 / 202 / 212
+     - 201 / 208 / 215
      - -
-     - 192 / 214
+     - 198 / 218
    * - ``bus_clk``
      - FF
-     - 160 / 165 / 171
+     - 166 / 171 / 176
      - -
-     - 157 / 174
+     - 163 / 178
 
-Input setup and hold at the clock pin, worst over the interface's ports, in ps (run 17):
+Input setup and hold at the clock pin, worst over the interface's ports, in ps (run 20):
 
 .. list-table::
    :header-rows: 1
@@ -326,75 +326,75 @@ Input setup and hold at the clock pin, worst over the interface's ports, in ps (
    * - Request
      - ``core_clk``
      - 308
-     - -71
-     - -65
-     - -50
-     - 348
-     - 259
-     - 214
-     - 366 of 523
+     - 31
+     - 16
+     - 15
+     - 270
+     - 212
+     - 184
+     - 377 of 523
    * - Fill link
      - ``core_clk``
      - 261
-     - -39
-     - -45
-     - -47
-     - 353
-     - 260
-     - 211
-     - 398 of 634
+     - 41
+     - 34
+     - 34
+     - 280
+     - 212
+     - 176
+     - 387 of 634
    * - Pass-through
      - ``bus_clk``
      - 528
-     - 87
-     - 51
-     - 34
-     - 208
-     - 158
-     - 131
-     - 352 of 470
+     - 86
+     - 50
+     - 33
+     - 211
+     - 160
+     - 135
+     - 358 of 470
    * - Scan in, chains 0 to 6
      - ``core_clk``
      - 7
-     - -180
-     - -147
-     - -119
-     - 299
-     - 236
-     - 203
-     - 257 of 522.5
+     - -120
+     - -99
+     - -86
+     - 235
+     - 192
+     - 167
+     - 226 of 522.5
    * - Scan in, chain 7
      - ``bus_clk``
      - 1
-     - -125
-     - -107
-     - -94
-     - 166
-     - 135
-     - 118
-     - 140 of 470
+     - -152
+     - -127
+     - -110
+     - 194
+     - 155
+     - 133
+     - 119 of 470
    * - Scan enable
      - ``core_clk``, ``bus_clk``
      - 1
-     - 566
-     - 440
-     - 382
-     - 306
-     - 234
-     - 191
+     - 664
+     - 548
+     - 478
+     - 233
+     - 187
+     - 159
      - -
    * - Resets
      - own clock
      - 2
-     - -144
-     - -118
-     - -103
+     - -141
+     - -119
+     - -105
      - -
      - -
      - -
      - -
 
-Clock-to-output at the clock pin, earliest and latest over the interface's ports, in ps (run 17):
+Clock-to-output at the clock pin, earliest and latest over the interface's ports, in ps (run 20):
 
 .. list-table::
    :header-rows: 1
@@ -410,38 +410,38 @@ Clock-to-output at the clock pin, earliest and latest over the interface's ports
    * - Response
      - ``core_clk``
      - 269
-     - 557 to 816
-     - 412 to 604
-     - 330 to 482
-     - 379 of 523
+     - 450 to 730
+     - 346 to 543
+     - 285 to 435
+     - 384 of 523
    * - Evict link
      - ``core_clk``
      - 296
-     - 558 to 911
-     - 417 to 678
-     - 334 to 538
-     - 474 of 634
+     - 446 to 760
+     - 341 to 596
+     - 279 to 496
+     - 414 of 634
    * - Pass-through
      - ``bus_clk``
      - 528
-     - 408 to 511
-     - 300 to 389
-     - 238 to 323
-     - 246 of 470
+     - 416 to 550
+     - 307 to 412
+     - 244 to 344
+     - 278 of 470
    * - Scan out, chains 0 to 6
      - ``core_clk``
      - 7
-     - 621 to 848
-     - 455 to 643
-     - 359 to 523
-     - 411 of 522.5
+     - 531 to 758
+     - 400 to 586
+     - 323 to 484
+     - 412 of 522.5
    * - Scan out, chain 7
      - ``bus_clk``
      - 1
-     - 488
-     - 364
-     - 292
-     - 223 of 470
+     - 490
+     - 365
+     - 293
+     - 218 of 470
 
 .. end generated tables
 
