@@ -8,13 +8,13 @@ chip. Every view is written from the final database of the flow
 (``6_final.odb`` and the files that the flow writes beside it), so all
 views describe exactly one layout.
 
-The figures in this document come from the layout of run 17
-(``runs/17-eco-rounds``), which passes the whole sign-off run, except the
-power of each macro kind, which comes from run 12. Release 1.0 (commit
-``3f7357a``) is this layout: its release run (run 19), a clean
-``make signoff`` of that commit, rebuilt run 17's final database, netlist
-and DEF byte for byte, and its abstract and three timing models equal the
-committed ones byte for byte. The timing and power
+The figures in this document come from the layout of run 20
+(``runs/20-tree-through-signoff``), which passes the whole sign-off run,
+except the power of each macro kind, which comes from run 12. Run 20's
+layout has the project's own ``core_clk`` tree. Release 1.0 (commit
+``3f7357a``) is the earlier layout of run 17, which its release run (run
+19) rebuilt byte for byte; its views are the ones committed at that
+commit, and its figures are in this document's version at that commit. The timing and power
 figures rest on the typical-only SRAM views, so they are estimates. The
 tables between the ``begin generated tables`` and ``end generated
 tables`` comments are written from the views by
@@ -465,8 +465,8 @@ registers that talk to a slice so that it arrives one mean insertion
 delay (the middle figure of the Registers column) after the edge at that
 slice's clock pin, at every corner. Sign-off also requires the slice's
 registers on port paths to stay within 5% of the period of the mean
-(55.5 ps on ``core_clk``, 50 ps on ``bus_clk``). On run 17 every port
-register is within 32.3 ps of the mean at SS on ``core_clk`` and 16.1 ps
+(55.5 ps on ``core_clk``, 50 ps on ``bus_clk``). On run 20 every port
+register is within 19.7 ps of the mean at SS on ``core_clk`` and 11.1 ps
 on ``bus_clk``.
 
 Port timing
@@ -494,7 +494,7 @@ the period outside, as the constraints give them. The models carry no
 derates, because the timing model drops the constraints' 5% and 10%
 derates, and the top applies its own to the models' arcs. The sign-off
 timing of the slice with its derates is therefore a few percent worse
-than these figures. At sign-off of run 17 every input and output met
+than these figures. At sign-off of run 20 every input and output met
 its setup and hold at every corner.
 
 A clock-to-output table is indexed by the load on the port's net outside
@@ -570,7 +570,7 @@ from each ``scan_in`` port.
 
    * - Chain
      - Clock
-     - Flip-flops (run 17)
+     - Flip-flops (run 20)
      - ``scan_in``
      - ``scan_out``
    * - 0 to 6
@@ -597,7 +597,7 @@ for ``bus_clk``) pass before the next rising edge of that clock. Keep two
 idle cycles of each clock between a change of ``scan_en`` and the next
 capture or shift edge. The functional constraints give ``scan_en`` two
 cycles on that basis, and the scan shift testbench stops with an error on
-an edge that comes sooner. All 8 chains shift in simulation of run 17's
+an edge that comes sooner. All 8 chains shift in simulation of run 20's
 final netlist (``make scan-shift``).
 
 Power
@@ -638,12 +638,12 @@ onto them.
 IR drop
 ~~~~~~~
 
-signoff's ir check of run 17 fed each net over its 19 M9 pin shapes as
-ideal supplies, with 117.6 mW of power on the workload at TT. The static
+signoff's ir check of run 20 fed each net over its 19 M9 pin shapes as
+ideal supplies, with 119.2 mW of power on the workload at TT. The static
 drop inside the slice is then 0.89% on ``VDD`` (6.24 mV, at a state
-macro) and 0.95% on ``VSS`` (6.62 mV, at a macro clock buffer), against
+macro) and 0.92% on ``VSS`` (6.41 mV, at a macro clock buffer), against
 the specification's 3% per rail (21 mV at 0.7 V). The slice thus leaves
-the chip's grid and bumps 2.11% (14.8 mV) on ``VDD`` and 2.05% (14.4 mV)
+the chip's grid and bumps 2.11% (14.8 mV) on ``VDD`` and 2.08% (14.6 mV)
 on ``VSS`` up to its M9 pins. These are estimates, because the macros' power
 is what their typical Liberty and the sign-off configuration state.
 
@@ -683,9 +683,9 @@ estimates.
      - State, two clock pins each
      - 4.98 mW
 
-In run 19 (release 1.0) the macros drew 99.1 mW of the slice's 117.6 mW
-(signoff's power figures). For 16 slices that gives about 1.59 W of macro
-power and 1.88 W in all.
+In run 20 the macros drew 99.1 mW of the slice's 119.2 mW (signoff's
+power figures; release 1.0: 99.1 of 117.6 mW). For 16 slices that gives
+about 1.59 W of macro power and 1.91 W in all.
 
 Checks
 ------
@@ -725,26 +725,27 @@ made 30 ps smaller.
 What was run
 ------------
 
-On run 17's layout, ``make views`` (3 threads a session) built every view
-and passed its check, and ``make views-commit`` committed the abstract
-and the models. ``make signoff`` then built the views again from the same
-layout, equal to the committed ones byte for byte, and its whole
-``signoff run`` passed ``rebuilt`` (4 items) with every other group.
-``write_timing_model`` writes the timing groups of a pin that two clocks
-time (``scan_en``) in either order from one session to the next, so
-``make views`` puts each pin's timing groups in a fixed order
-(``scripts/liberty_arc_order.py``); without it, a first whole run on run
-17's layout had failed ``rebuilt`` on the slow model. ``make views-case``
-saw the check fail on all five damaged copies of run 17's views. No
-chip-level flat timing, abstract placement or GDS merge of the slice has
-been run.
+On run 20's layout, ``make views`` (inside ``make signoff``) built every
+view and passed its check, and ``make views-commit`` committed the
+abstract and the models. ``make signoff`` then ran again at that commit:
+it built the views again from the same layout, equal to the committed
+ones byte for byte, and its whole ``signoff run`` passed ``rebuilt`` (4
+items) with every other group. The abstract is the same as release
+1.0's; the models changed with the clock tree. ``write_timing_model``
+writes the timing groups of a pin that two clocks time (``scan_en``) in
+either order from one session to the next, so ``make views`` puts each
+pin's timing groups in a fixed order (``scripts/liberty_arc_order.py``);
+without it, a first whole run on run 17's layout had failed ``rebuilt``
+on the slow model. ``make views-case`` saw the check fail on all five
+damaged copies of run 20's views. No chip-level flat timing, abstract
+placement or GDS merge of the slice has been run.
 
 Known limits
 ------------
 
-The whole sign-off run passes on run 17's layout, and the slice has no
+The whole sign-off run passes on run 20's layout, and the slice has no
 open miss (there is no ``signoff/pending``). Its hold slack is small:
-+4.5 ps at FF, +5.8 ps at TT and +8.2 ps at SS after the 8 ps of
++5.1 ps at FF, +11.7 ps at TT and +10.1 ps at SS after the 8 ps of
 uncertainty. Hold inside a block can read a few ps worse in flat timing
 at the top than in the block alone, so time the slice's hold paths flat
 at the top if you can (this was not run).

@@ -689,7 +689,11 @@ clock-tree stage with placement estimates, this put the ``core_clk``
 registers and macro pins within 39.1 ps at a mean of 380.8 ps at SS,
 against 88.2 ps and 512.5 ps for the tree of run 17 (run 18's record);
 after detailed routing and extraction, before the ECO, it read 64.5 ps at
-a mean of 389.5 ps. Its figures after the ECO are not yet measured.
+a mean of 389.5 ps. With the top tree left unsplit on the global routes
+and the ECO's 20 ps band (below), run 20's final layout reads 36.4 ps at a
+mean of 382.5 ps at SS (``make clock-report`` on sign-off's extraction;
+signoff's own mean arrival is 356.6 ps), 30.4 ps at TT and 30.8 ps at FF,
+and the ECO put in 78 delay buffers and took 27 out.
 
 The global router keeps a clock net on the clock layers (M4 to M7) only
 when the net drives no register, and routes any other clock net as a leaf

@@ -10,8 +10,9 @@ Every figure rests on the typical-only SRAM views and is an estimate.
 ``signoff.csv`` is generated: ``signoff run --record`` (through ``make
 signoff SIGNOFF_ARGS=--record``) writes the main figures of a whole run
 there, and signoff's record check compares later runs with them. Its
-figures come from run 17 (every group, with ``make signoff`` on run 17's layout);
-run 19, the release run, wrote them again unchanged.
+figures come from run 20 (every group, with ``make signoff`` at
+``cd8a360`` on run 20's layout). Up to that run they were run 17's, which
+run 19, the release run of release 1.0, wrote again unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -206,3 +207,13 @@ run 19, the release run, wrote them again unchanged.
      - 0 router violations after the round's route; signoff routing, DRC and LVS pass
      - 65,470 standard cells without taps and fill (``check_floorplan``)
      - 9,065.5 at sign-off
+   * - `20-tree-through-signoff <20-tree-through-signoff/record.rst>`_
+     - ``541c9c4`` (flow; RTL ``a4a4133``), ``cd8a360`` (views, scan model)
+     - ``make signoff`` from a clean clone of ``541c9c4`` into an empty build folder (failed ``rebuilt`` on release 1.0's views and ``scan_shift`` on the missing ICGx4 model), then ``make signoff`` at ``cd8a360`` in the same folder: SIGNOFF PASS and every own check
+     - +79.8 ps at global route; +50.0 ps extracted before the ECO; +68.8 ps after its route and at sign-off (SS), +180.5 ps (TT), +239.6 ps (FF)
+     - included in the sign-off figure
+     - -14.5 ps at global route; -45.3 ps extracted before the ECO; +5.0 ps after the round; +10.1 ps (SS), +11.7 ps (TT), +5.1 ps (FF) at sign-off, the same in shift
+     - 2 edges after the first global route (one horizontal, one vertical)
+     - 0 router violations after the round's route; signoff routing, DRC and LVS pass
+     - 62,187 standard cells without taps and fill (``check_floorplan``)
+     - 8,795.7 at sign-off

@@ -24,43 +24,52 @@ before the RTL was written, design review WB-1 to WB-5); the RTL is frozen
 again there, and the testbench's misses run carries the write-beat cases
 from commit `cc4bcf9`.
 
-The commits after the release change the clock-tree stage (run 18,
-commit `77c434d`): the wide clock gates are split by place and the
-`core_clk` tree above them is the project's own. `make signoff` at those
-commits builds a layout that has not been through the ECO or signed off
-yet; check out `3f7357a` to rebuild release 1.0.
+The commits after the release change the clock-tree stage (runs 18 and
+20): the wide clock gates are split by place, the `core_clk` tree above
+them is the project's own, and the ECO trims its leaves to 20 ps of the
+mean. **Run 20 signed off that layout at commit `cd8a360`:** `make
+signoff` from a clean clone of commit `541c9c4` into an empty build folder
+built every stage and failed only on the committed views (release 1.0's)
+and on the scan shift check's missing model of the new clock-gate cell;
+with both fixed at `cd8a360`, `make signoff` in the same folder (every
+flow stage up to date by its content stamps) ended in SIGNOFF PASS with
+every own check passed. `signoff run --release` was not run on it, so
+release 1.0 stays the release; check out `3f7357a` to rebuild it.
 
 ## Targets and measured results
 
-The figures come from run 19, the release run of commit `3f7357a`: the
-RTL of commit `a4a4133` (bench of `cc4bcf9`), `make signoff` with `signoff
-run -j 12 --record` over every group (which wrote `runs/signoff.csv` again,
-unchanged) and the own checks on the same layout. `make ci` passed on a clean
-clone of commit `a04ac50` in 24 minutes (function 183 s, flow 1,253 s,
-four-state check 12 s, DEF split case 1 s). Flow figures rest on the typical-only SRAM views, so they are
+The figures come from run 20: the RTL of commit `a4a4133` (bench of
+`cc4bcf9`), the flow of commit `541c9c4`, and `make signoff` at commit
+`cd8a360` with `signoff run -j 12 --record` over every group (which wrote
+`runs/signoff.csv`) and the own checks on the same layout; the clock
+figures also come from `make clock-report` on sign-off's extraction of
+each corner. `make ci` passed on a clean clone of commit `541c9c4` in
+24 minutes (function 194 s, flow 1,239 s, four-state check 11 s, DEF
+split case 0 s). Flow figures rest on the typical-only SRAM views, so they are
 estimates. The slice is one flat level, so the timing that signoff reports
 on it is the flat timing.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| hit-stream throughput | at least 28.8 GB/s | 28.803 GB/s | run 19, signoff bench |
-| read-hit latency | at most 7 cycles | 7 in every run | run 19, signoff bench |
-| locked lines evicted | none | 0 in every run | run 19, signoff bench |
-| line and branch coverage | 90% | 100% lines and branches | run 19, signoff coverage |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20 | run 19, signoff mutants |
-| setup at SS, 5% OCV (core_clk 1.111 ns, bus_clk 1.000 ns) | no negative slack | +75.2 ps at SS, +186.3 ps at TT, +245.6 ps at FF in func, and met in shift | run 19, signoff slack |
-| hold at FF, 8 ps | no negative slack | +4.5 ps at FF, +5.8 ps at TT, +8.2 ps at SS, in func and in shift | run 19, signoff slack |
-| scan shift | 100 MHz | shift mode timed by signoff: setup and hold met; all 8 chains shift in simulation of the final netlist | run 19, signoff and scan shift |
-| clock-pin slew, port registers near the mean | 60 ps at TT; 5% or 30 ps | clock slew up to 49.4 ps at TT; core_clk port registers within 32.3 ps of the mean at SS, 24.5 ps at TT and 25.0 ps at FF (limit 55.5 ps); bus_clk within 16.1 ps | run 19, signoff clocks |
-| data slew | Liberty and SDC | none over; worst 280.5 ps at SS (limit 320 ps) | run 19, signoff electrical |
-| placed cells | about 50,000 (limit 100,000) | 42,091 at synthesis; 65,470 standard cells without taps and fill in the final database, about 10,400 of them the ECO's hold buffers | run 19, signoff size and `check_floorplan` |
-| SLVT share | at most 32% of instances | 17.6% (11,540 of 65,470 standard cells) | run 19, `check_floorplan` |
-| outline | about 1.6:1 at 50%; die at most 72,200 um2 | 202.6 x 324.3 um core, 1.60, 53.9%; die 68,574 um2; 9,065.5 um2 of cells | run 19, `check_floorplan` and signoff goals |
-| scan chains | 8, none mixing clocks | 7 x 1,337 or 1,338 on core_clk, 1 x 1,058 on bus_clk; all shift in simulation of the final netlist | run 19, `check_floorplan` and scan shift |
-| routing | no overflow, no DRC | no overflow after global routing; 0 violations after the repair round's route; signoff's routing, drc (0 violations in the 139 of 693 windows that the deck ran on) and lvs pass | run 19 |
-| signoff on the final layout | SIGNOFF PASS | SIGNOFF PASS, every group; `--release` also SIGNOFF PASS | run 19 |
-| static IR drop | 3% per rail | passes at 117.6 mW (0.89% on VDD, 0.95% on VSS); an estimate, since the macros' power is what Liberty and the configuration state | run 19, signoff ir and power |
-| no 256x256 macro | none in any netlist or DEF | none (`check_no_256x256`) | run 19 |
+| hit-stream throughput | at least 28.8 GB/s | 28.803 GB/s | run 20, signoff bench |
+| read-hit latency | at most 7 cycles | 7 in every run | run 20, signoff bench |
+| locked lines evicted | none | 0 in every run | run 20, signoff bench |
+| line and branch coverage | 90% | 100% lines and branches | run 20, signoff coverage |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20 | run 20, signoff mutants |
+| setup at SS, 5% OCV (core_clk 1.111 ns, bus_clk 1.000 ns) | no negative slack | +68.8 ps at SS, +180.5 ps at TT, +239.6 ps at FF in func, and met in shift | run 20, signoff slack |
+| hold at FF, 8 ps | no negative slack | +5.1 ps at FF, +11.7 ps at TT, +10.1 ps at SS, in func and in shift | run 20, signoff slack |
+| scan shift | 100 MHz | shift mode timed by signoff: setup and hold met; all 8 chains shift in simulation of the final netlist | run 20, signoff and scan shift |
+| clock-pin slew, port registers near the mean | 60 ps at TT; 5% or 30 ps | clock slew up to 46.1 ps at TT; core_clk port registers within 19.7 ps of the mean at SS, 15.6 ps at TT and 15.1 ps at FF (limit 55.5 ps); bus_clk within 11.1 ps | run 20, signoff clocks |
+| core_clk tree | a design target, not a sign-off limit: about 40 ps of global skew over registers and macro pins and about 350 ps of mean insertion, at SS | 36.4 ps at SS (30.4 at TT, 30.8 at FF); mean insertion 382.5 ps by `make clock-report`, 356.6 ps by signoff's mean arrival; bus_clk within 21.6 ps | run 20, `make clock-report` and signoff clocks |
+| data slew | Liberty and SDC | none over; worst 279.9 ps at SS (limit 320 ps) | run 20, signoff electrical |
+| placed cells | about 50,000 (limit 100,000) | 42,091 at synthesis; 62,187 standard cells without taps and fill in the final database, 11,768 of them hold buffers | run 20, signoff size, `check_floorplan` and the final netlist |
+| SLVT share | at most 32% of instances | 19.3% (12,025 of 62,187 standard cells) | run 20, `check_floorplan` |
+| outline | about 1.6:1 at 50%; die at most 72,200 um2 | 202.6 x 324.3 um core, 1.60, 53.5%; die 68,574 um2; 8,795.7 um2 of cells | run 20, `check_floorplan` and signoff goals |
+| scan chains | 8, none mixing clocks | 7 x 1,337 or 1,338 on core_clk, 1 x 1,058 on bus_clk; all shift in simulation of the final netlist | run 20, `check_floorplan` and scan shift |
+| routing | no overflow, no DRC | 2 overflow edges left by global routing (one on M5, one on M6); 0 violations after the repair round's route; signoff's routing, drc (0 violations in the 139 of 693 windows that the deck ran on) and lvs pass | run 20 |
+| signoff on the final layout | SIGNOFF PASS | SIGNOFF PASS, every group | run 20 |
+| static IR drop | 3% per rail | passes at 119.2 mW (0.89% on VDD, 0.92% on VSS); an estimate, since the macros' power is what Liberty and the configuration state | run 20, signoff ir and power |
+| no 256x256 macro | none in any netlist or DEF | none (`check_no_256x256`) | run 20 |
 
 ## Using the repository
 
@@ -108,23 +117,29 @@ floorplan, scan, layer and SLVT targets.
 
 ## Open items
 
-- The clock tree of release 1.0 meets sign-off's port skew and slew but
-  not its own design targets: 77.5 ps of `core_clk` skew over registers
-  and macro pins at SS (64.1 ps over the registers), against about 40 ps,
-  and 501 ps of mean insertion, against about 350 ps (run 17's `make
-  clock-report` on the layout that run 19 reproduced). The ECO adds 444
-  delay buffers to it. The tree committed after the release (run 18)
-  reads 39.1 ps and 380.8 ps at the clock-tree stage, +70.0 ps of setup
-  and -20.3 ps of hold on the global routes (release: +16.5 and -37.8 ps),
-  and, routed in detail and extracted before any ECO, 64.5 ps of skew at a
-  mean of 389.5 ps; the ECO, repair rounds and sign-off have not run on
-  it, so its final figures are open.
+- The `core_clk` tree of run 20 meets its skew target (36.4 ps at SS over
+  registers and macro pins), but its mean insertion reads 382.5 ps at SS
+  in `make clock-report` against about 350 ps (signoff's mean arrival:
+  356.6 ps; the two measures differ by about 26 ps, as they did on run
+  17's layout, and the cause was not looked for). The clock-tree stage
+  still balances with 2,057 BUFx2 delay buffers (1,820 left after the
+  ECO, which added 78 and took 27 off): the designed top tree reaches the
+  gates at 280 to 335 ps and the buffers close that spread.
+- The clock-tree stage estimates every clock wire on M5, while the top
+  tree routes on M6 and M7; the routed branches then differ by about
+  8 ps, which the ECO trims.
 - The ECO routes every net again along the kept guides and adds about
-  10,400 hold buffers; the repair rounds after it route only what they
-  change.
-- Hold slack at FF is +4.5 ps, close to the repair rounds' 5 ps margin.
+  9,800 hold buffers under its 20 ps margin (11,768 hold buffers in the
+  final netlist); the repair rounds after it route only what they change.
+  Its own view and the routed result differ by 11.0 ps of setup and 1.2 ps
+  of hold.
+- Global routing leaves 2 overflow edges (one on M5, one on M6); the
+  detailed router clears them.
+- Hold slack at FF is +5.1 ps, close to the repair rounds' 5 ps margin.
+- `scripts/correlate_parasitics.tcl` stops on run 20's routed database:
+  the 50 worst paths now include port paths, which it does not handle.
 - The detailed router takes about 31 to 35 GB on 8 threads even when it
-  routes 106 nets (run 17's round), so two routes, or a route and
+  routes 10 nets (run 20's repair round), so two routes, or a route and
   `signoff run -j 12`, do not fit on this machine side by side.
 - The flow reads the typical-only SRAM views, so every flow figure is an
   estimate.
