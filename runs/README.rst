@@ -209,7 +209,7 @@ run 19, the release run of release 1.0, wrote again unchanged.
      - 9,065.5 at sign-off
    * - `20-tree-through-signoff <20-tree-through-signoff/record.rst>`_
      - ``541c9c4`` (flow; RTL ``a4a4133``), ``cd8a360`` (views, scan model)
-     - ``make signoff`` from a clean clone of ``541c9c4`` into an empty build folder (failed ``rebuilt`` on release 1.0's views and ``scan_shift`` on the missing ICGx4 model), then ``make signoff`` at ``cd8a360`` in the same folder: SIGNOFF PASS and every own check
+     - ``make signoff`` from a clean clone of ``541c9c4`` into an empty build folder (failed ``rebuilt`` on release 1.0's views and ``scan_shift`` on the missing ICGx4 model), then ``make signoff`` at ``cd8a360`` in the same folder: SIGNOFF PASS and every own check; then ``signoff run --release``: SIGNOFF PASS
      - +79.8 ps at global route; +50.0 ps extracted before the ECO; +68.8 ps after its route and at sign-off (SS), +180.5 ps (TT), +239.6 ps (FF)
      - included in the sign-off figure
      - -14.5 ps at global route; -45.3 ps extracted before the ECO; +5.0 ps after the round; +10.1 ps (SS), +11.7 ps (TT), +5.1 ps (FF) at sign-off, the same in shift

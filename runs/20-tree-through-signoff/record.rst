@@ -205,6 +205,12 @@ with every step passed:
 damaged copies of this run's views) still saw their checks fail, as they
 must.
 
+``signoff run signoff/l2_slice.toml --release -j 6`` on the same layout,
+with ``--out`` of its own and beside a CI run, then ended in SIGNOFF PASS
+too: 30 groups passed, record among them (19 of 19 figures within their
+bands of ``runs/signoff.csv``), and frozen, antenna, levels and faults
+not applicable.
+
 Sign-off figures (``report.json``; the
 clock figures from ``make clock-report`` on sign-off's extraction of each
 corner, over the registers and the 25 macro clock pins):

@@ -33,8 +33,10 @@ built every stage and failed only on the committed views (release 1.0's)
 and on the scan shift check's missing model of the new clock-gate cell;
 with both fixed at `cd8a360`, `make signoff` in the same folder (every
 flow stage up to date by its content stamps) ended in SIGNOFF PASS with
-every own check passed. `signoff run --release` was not run on it, so
-release 1.0 stays the release; check out `3f7357a` to rebuild it.
+every own check passed, and `signoff run --release` on the same layout
+ended in SIGNOFF PASS as well (30 groups, record 19 of 19). No release
+has been named from it, so release 1.0 stays the release; check out
+`3f7357a` to rebuild it.
 
 ## Targets and measured results
 
@@ -43,9 +45,9 @@ The figures come from run 20: the RTL of commit `a4a4133` (bench of
 `cd8a360` with `signoff run -j 12 --record` over every group (which wrote
 `runs/signoff.csv`) and the own checks on the same layout; the clock
 figures also come from `make clock-report` on sign-off's extraction of
-each corner. `make ci` passed on a clean clone of commit `541c9c4` in
-24 minutes (function 194 s, flow 1,239 s, four-state check 11 s, DEF
-split case 0 s). Flow figures rest on the typical-only SRAM views, so they are
+each corner. `make ci` passed on a clean clone of commit `1a02a65` in
+22 minutes (function 162 s, flow 1,132 s, four-state check 9 s, DEF
+split case 1 s), and on one of `541c9c4` in 24 minutes. Flow figures rest on the typical-only SRAM views, so they are
 estimates. The slice is one flat level, so the timing that signoff reports
 on it is the flat timing.
 
