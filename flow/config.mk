@@ -55,12 +55,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scan.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_ROOT)/flow/place_repair_pre.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_ROOT)/flow/place_repair.tcl
 export TNS_END_PERCENT = 100
-# A margin of 20 ps put a hold buffer chain on nearly every scan step and
-# input port (13,175 buffers after the tree in run 06). The ECO stage repairs
-# what extraction shows after routing.
+# Repair hold with 5 ps of margin only
+# With 20 ps, a hold buffer chain goes on nearly every scan step and input
+# port. The ECO stage repairs what extraction shows after routing.
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
-
 
 # Clock tree, routing and finish
 include $(FLOW_ROOT)/flow/backend.mk

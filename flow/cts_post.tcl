@@ -1,4 +1,4 @@
-# Macro clock pins and timing repair after the tree
+# Clock tree balancing and repair
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -29,8 +29,8 @@ proc clock_arrival {pin_name} {
 }
 
 # Remove the tree builder's delay buffers
-# They balance each clock gate as one sink and overshoot, so that small
-# gated groups arrived 100 ps after the 256-register banks. The groups are
+# They balance each clock gate as one sink and overshoot, leaving the small
+# gated groups about 100 ps after the 256-register banks. The groups are
 # balanced below from measured arrivals instead.
 set removed 0
 foreach inst [$block getInsts] {
@@ -118,6 +118,7 @@ proc delay_gate {gate} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
+
 # Take the registers outside any gate as groups of one
 set gated {}
 dict for {clock entries} $gates {
@@ -136,13 +137,9 @@ foreach inst [$block getInsts] {
 }
 
 # Buffer the macro clock pins on the top tree's leaves
-# The top tree (flow/cts_tree.tcl) puts the 25 macro clock pins on its
-# leaves with the clock gates. A BUFx4 beside each pin keeps the pin's load
-# off the leaf, and more BUFx4 are added in series beside the pin until it
-# arrives within 15 ps of the latest gated group, which the balancing below
-# then brings the registers to. Up to run 17 the pins were hung on the
-# tree builder's nearest leaf through a BUFx4 at that leaf, which drove
-# up to 88 um of wire to the pin.
+# A BUFx4 beside each pin keeps the pin's load off the leaf, and more BUFx4
+# are added beside the pin until it arrives within 15 ps of the latest
+# gated group.
 set macro_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -193,7 +190,7 @@ foreach iterm $macro_pins {
 }
 puts "cts: [llength $macro_pins] macro clock pins buffered on the top tree's leaves"
 
-# The latest gated group sets the target
+# Aim the macro pins at the latest gated group
 detailed_placement
 estimate_parasitics -placement
 set macro_target 0.0
@@ -203,7 +200,7 @@ foreach entry [dict get $gates core_clk] {
 puts [format "cts: macro clock pins aimed at %.1f ps, the latest core_clk group" $macro_target]
 
 # Add buffers beside each pin until it arrives within 15 ps of a target
-# It gives the entries back with their stage counts.
+# Returns the entries with their stage counts.
 proc macro_top_up {entries target} {
   set done {}
   while {[llength $entries] > 0} {
@@ -264,11 +261,10 @@ dict for {clock entries} $gates {
     [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 
   # Bring each group to the latest group's mean in three passes
-  # The first pass counts 20 ps per buffer; the later ones use the step
-  # measured on the group, add buffers to a group still early by more than
-  # half a step and take them out of one late by more than half a step.
-  # The target stays at the latest group before balancing: raised to the
-  # latest mean after each pass, it climbed with each overshoot.
+  # The first pass counts 20 ps per buffer, and the later ones use the step
+  # measured on the group. The target stays at the latest mean before
+  # balancing, because a target raised after each pass climbs with each
+  # overshoot.
   set target [tcl::mathfunc::max {*}$means]
   for {set pass 0} {$pass < 3} {incr pass} {
     set changed 0
@@ -295,8 +291,8 @@ dict for {clock entries} $gates {
     if {$changed == 0} break
 
     # Legalize before measuring
-    # Stacked on their gate, the buffers of a long chain measured about
-    # 80 ps early against their legal places (run 04).
+    # Buffers stacked on their gate measure well early against their legal
+    # places.
     detailed_placement
     estimate_parasitics -placement
     set means {}
@@ -326,9 +322,8 @@ puts [format "cts: core_clk registers %d, mean arrival %.1f ps, spread %.1f to %
   [llength $arrivals] $target [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
 # Bring the macro clock pins up to the registers' mean
-# The balancing above delays the gated groups to the latest one, and the
-# registers' mean ends above the target that the pins were first aimed at.
-# Buffers added beside a pin do not load the register tree.
+# The balancing above leaves the registers' mean above the pins' first
+# target. Buffers added beside a pin do not load the register tree.
 puts "cts: macro clock pins topped up to the registers' mean"
 set macro_entries [macro_top_up $macro_entries $target]
 

@@ -5,8 +5,9 @@
 set_wire_rc -clock -layer M5
 
 # Take the macro clock pins off core_clk
-# The tree builder gave macros a tree of their own, which arrived well before
-# the registers. The top tree below takes them as sinks of its own.
+# On core_clk the tree builder would give the macros a tree of their own,
+# which arrives well before the registers. The top tree takes them as sinks
+# instead.
 set ::macro_clock_pins {}
 set clock_net [[[ord::get_db_block] findBTerm core_clk] getNet]
 foreach iterm [$clock_net getITerms] {
@@ -34,7 +35,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "cts: $swapped clock gates swapped for $::env(CTS_GATE_MASTER)"
 
-# Split the wide clock gates into local copies, then build the core_clk
-# top tree (see each script)
+# Split the wide clock gates, then build the core_clk top tree
 source $::env(FLOW_ROOT)/flow/cts_split.tcl
 source $::env(FLOW_ROOT)/flow/cts_tree.tcl

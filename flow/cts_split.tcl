@@ -1,19 +1,4 @@
-# Clock gates split into local copies
-#
-# Up to run 17 each clock gate drove all of its registers through one tree
-# of the tree builder's, and a wide gate's tree was slow: the fill link's
-# slot gates and the write-beat buffers' gates each clock 256 registers
-# spread over about 100 by 125 um next to the data macros they feed, and on
-# run 17's clock-tree database their subtrees took 142 to 152 ps below the
-# gate at SS, on top of about 345 ps to reach the gate.
-#
-# Here each gate of either clock whose registers spread over more than
-# CTS_GATE_SPAN um (half perimeter of their box) or number more than
-# CTS_GATE_SINKS is split: its registers are clustered by place (k-means,
-# with k raised until every cluster fits both limits), and each cluster
-# gets a copy of the gate at its centre. A copy is the same cell on the same
-# clock, enable and scan-enable nets as the gate, so the function is that
-# of the one gate; only the clock net below it is new.
+# Clock gate split
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -21,8 +6,8 @@ set clone_span $::env(CTS_GATE_SPAN)
 set clone_size $::env(CTS_GATE_SINKS)
 
 # Cluster points {x y} into k groups by Lloyd's k-means
-# The first centres are spread along the longer side, so the result is the
-# same from run to run.
+# The first centres are spread along the longer side, so the result is
+# repeatable.
 proc kmeans {points k} {
   set n [llength $points]
   set xs [lmap p $points {lindex $p 0}]
@@ -72,7 +57,7 @@ proc kmeans {points k} {
   return [list $assign $centres]
 }
 
-# Largest half perimeter of the clusters' boxes, in um
+# Give the largest half perimeter of the clusters' boxes in um
 proc cluster_spread {points assign k} {
   set worst 0.0
   for {set c 0} {$c < $k} {incr c} {
@@ -92,6 +77,11 @@ proc cluster_spread {points assign k} {
   return $worst
 }
 
+# Split each wide clock gate into copies by place
+# A gate is split when its registers number more than CTS_GATE_SINKS or
+# span more than CTS_GATE_SPAN um (half perimeter). Each copy is the same
+# cell on the gate's clock, enable and scan-enable nets, so only the clock
+# net below it is new.
 set gate_copies 0
 set split_gates 0
 foreach gate [$block getInsts] {
@@ -108,7 +98,7 @@ foreach gate [$block getInsts] {
   }
   set n [llength $sinks]
   if {$n < 2} continue
-  # k stops at half the registers, which leaves about two to a copy
+  # Raise k until both limits hold, at most to half the registers
   set k [expr {max(1, int(ceil($n / double($clone_size))))}]
   while 1 {
     lassign [kmeans $points $k] assign centres
@@ -156,5 +146,7 @@ foreach gate [$block getInsts] {
   puts [format "cts: %s split in %d (%s registers), widest cluster %.1f um" $name $k [join $sizes /] $spread]
 }
 puts "cts: $split_gates clock gates split, $gate_copies copies added"
+
+# Connect and legalize the copies
 global_connect
 detailed_placement

@@ -1,31 +1,4 @@
-# The core_clk top tree, built from the floorplan
-#
-# On run 17's clock-tree database the tree builder's top level reached the
-# fill link's slot 0 gate through the port's 93 um wire, a BUFx6f of its
-# net repair, a root at (81, 152) um, two more levels round the core centre
-# and a 233 um net with six loads, and its leaf buffers drove nets of up to
-# 120 um to the gates: the wide gates' clock pins arrived at about 345 ps
-# at SS.
-# This script builds that level itself:
-#
-# - a trunk from the core_clk pin at the south edge to the root at the
-#   centre of the sinks: a BUFx16f at the pin and a BUFx24 every
-#   CTS_TRUNK_STEP um, the last of them the root;
-# - below the root, a quad tree of uniform depth: each buffer parts its
-#   sinks at the median of the longer side of their box, and each half again
-#   at the median of its own longer side, and drives one buffer at the
-#   centre of each of the four parts; the depth is the least that leaves
-#   at most CTS_LEAF_SINKS sinks to a leaf on average, so every sink sits
-#   the same number of buffers below the root; BUFx16f above the leaves,
-#   BUFx12f at the leaves;
-# - the sinks are the clock pins of the core_clk clock gates (after the
-#   split into local copies, flow/cts_split.tcl), of the registers outside
-#   any gate, and of the 25 macros, which cts_post.tcl then buffers and
-#   brings to the registers' arrival.
-#
-# A core_clk gate with at most CTS_DIRECT_SINKS registers drives them with
-# no buffer; the tree builder gets the other gated nets and bus_clk as its
-# roots.
+# core_clk top tree
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -45,8 +18,8 @@ proc pin_centre {iterm} {
 }
 
 # Collect the sinks under the core_clk pin, through buffers
-# A buffer found on the way would be a repair buffer of placement on the
-# pin's net; it is taken out, and the tree below replaces it.
+# Buffers on the way are placement's repair buffers on the pin's net. They
+# are taken out, because the tree below replaces them.
 set port_net [[$block findBTerm core_clk] getNet]
 set sinks {}
 set old_buffers {}
@@ -71,7 +44,7 @@ while {[llength $nets] > 0} {
 foreach iterm $sinks {
   $iterm disconnect
 }
-# The macro clock pins, which the preparation took off core_clk, join them
+# Add the macro clock pins that cts_pre.tcl took off core_clk
 lappend sinks {*}$::macro_clock_pins
 foreach inst $old_buffers {
   set out_net [[$inst findITerm Y] getNet]
@@ -82,7 +55,7 @@ foreach inst $old_buffers {
 }
 puts "cts_tree: [llength $sinks] sinks under core_clk, [llength $old_buffers] placement buffers taken out"
 
-# Add a clock buffer at a place, fed from a net; give its output net
+# Add a clock buffer fed from a net and return its output net
 set ::tree_buffers 0
 proc tree_buffer {master feed x y tag} {
   set block [ord::get_db_block]
@@ -99,7 +72,7 @@ proc tree_buffer {master feed x y tag} {
   return $net
 }
 
-# Centre of a list of sinks, in um
+# Give the centre of a list of sinks in um
 proc sink_centre {group} {
   set sx 0.0
   set sy 0.0
@@ -112,7 +85,7 @@ proc sink_centre {group} {
   return [list [expr {$sx / $n}] [expr {$sy / $n}]]
 }
 
-# Half perimeter of a list of sinks' box, and whether it is wider than high
+# Give the half perimeter of the sinks' box and whether it is wide
 proc sink_box {group} {
   set xs {}
   set ys {}
@@ -127,8 +100,8 @@ proc sink_box {group} {
 }
 
 # Split a list of sinks in two at the median of its longer side
-# Ties are broken by the other coordinate and then the name, so the split
-# is the same from run to run.
+# Ties go to the other coordinate and then the name, so the split is
+# repeatable.
 proc split_half {group} {
   lassign [sink_box $group] span wide
   set keyed {}
@@ -149,8 +122,7 @@ proc split_half {group} {
     [lmap k [lrange $keyed $half end] {lindex $k 3}]]
 }
 
-# Split a list of sinks into up to four parts: in two at the median of the
-# longer side, and each half again at the median of its own longer side
+# Split a list of sinks into up to four parts
 proc split_four {group} {
   if {[llength $group] < 4} {
     return [lmap iterm $group {list $iterm}]
@@ -163,9 +135,8 @@ proc split_four {group} {
 }
 
 # Build the tree under one buffer's output net
-# Every sink ends the same number of levels below the root: a buffer at
-# level depth - 1 is a leaf and drives its sinks, every other buffer drives
-# one buffer at the centre of each of its four parts.
+# Every sink ends the same number of levels below the root, so only the
+# buffers at level depth - 1 drive sinks.
 set ::tree_levels {}
 proc build_level {net group level depth} {
   if {$level == $depth} {
@@ -184,7 +155,7 @@ proc build_level {net group level depth} {
   }
 }
 
-# The trunk: from the pin to the root at the sinks' centre
+# Build the trunk from the pin to the root at the sinks' centre
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
@@ -202,6 +173,8 @@ for {set i 1} {$i <= $steps} {incr i} {
 }
 puts [format "cts_tree: trunk of %d buffers over %.1f um from (%.1f, %.1f) to the root at (%.1f, %.1f)" \
   [expr {$steps + 1}] $length $start_x $start_y $root_x $root_y]
+
+# Build the quad tree below the root, about CTS_LEAF_SINKS sinks to a leaf
 set depth [expr {max(1, int(ceil(log([llength $sinks] / double($::tree_leaf_sinks)) / log(4.0))))}]
 build_level $net $sinks 0 $depth
 dict for {key count} $::tree_levels {
@@ -209,12 +182,13 @@ dict for {key count} $::tree_levels {
 }
 puts "cts_tree: $::tree_buffers buffers in the top tree"
 
+# Connect and legalize the tree's buffers
 global_connect
 detailed_placement
 
 # Hand the gated nets and bus_clk to the tree builder as its roots
-# A core_clk gate drives its cluster directly when the cluster has at most
-# CTS_DIRECT_SINKS registers.
+# A core_clk gate with at most CTS_DIRECT_SINKS registers drives them with
+# no buffer and is left out.
 set direct_sinks $::env(CTS_DIRECT_SINKS)
 set core_gates {}
 foreach iterm [lrange $sinks 0 end-[llength $::macro_clock_pins]] {

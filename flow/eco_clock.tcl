@@ -1,22 +1,4 @@
 # Clock leaf balancing on the extracted routes
-#
-# Sign-off holds every register on a port path within 5% of the period of
-# its clock's mean arrival. The tree is balanced after clock tree synthesis
-# against placement's wire estimate, which misses the detours and coupling
-# of the routed clock nets: in run 07 the read-data registers' leaves
-# arrived up to 105 ps after the mean and some pass-through leaves up to
-# 62 ps before it. Within one leaf net the registers lay within 5 ps.
-#
-# eco_balance_clocks measures each leaf net's registers with the parasitics
-# that are loaded and moves the leaves that lie outside a band round the
-# mean:
-# - a late group loses delay buffers that the clock script put before its
-#   clock gate (gate_delay_*), from the gate's side, as long as no register
-#   of the group then falls below the band;
-# - an early leaf gets BUFx2 delay buffers before its driver, as long as
-#   none of its registers then rises above the band.
-# New buffers stand at their driver's place and are legalized with the rest
-# of the ECO. It returns the number of buffers added and removed.
 
 # Give the latest rising clock arrival at a pin in ps, or "" if none
 proc eco_clock_arrival {pin_name} {
@@ -54,6 +36,12 @@ proc eco_clock_input {inst} {
   return [$inst findITerm A]
 }
 
+# Move the leaves that lie outside each clock's band round its mean
+# The tree was balanced on placement's wire estimate, which misses the
+# detours and coupling of the routed clock nets. A late group loses
+# gate_delay buffers from its gate's side and an early leaf gets BUFx2 delay
+# buffers, as long as no register leaves the band. Returns the number of
+# buffers added and removed.
 proc eco_balance_clocks {bands} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -164,7 +152,7 @@ proc eco_balance_clocks {bands} {
       }
     }
 
-    # The mean that the late groups leave
+    # Find the mean that the late groups leave
     set sum 0.0
     dict for {leaf pins} $leaves {
       set moved [expr {[dict exists $shift $leaf] ? [dict get $shift $leaf] : 0.0}]

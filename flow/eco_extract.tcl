@@ -1,8 +1,4 @@
-# Extract the routed database of an ECO round and tell whether it needs repair
-#
-# Writes 5_4_roundN.spef and 5_4_roundN.state, which holds "met" when setup
-# and hold are met with the extraction and no pin breaks its slew or
-# capacitance limit, and "repair" otherwise (see flow/eco_rounds.tcl).
+# ECO round extraction
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_round.odb 5_1_grt.sdc
@@ -10,9 +6,15 @@ source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] eco_clock.tcl]
 set round $::env(ECO_ROUND)
 file delete -force $::env(RESULTS_DIR)/5_4_round${round}.state
+
+# Extract and time the round's database
 read_extracted 5_4_round${round}
 read_constraints
 report_state "eco round $round: extracted"
+
+# Write the round's state
+# The state reads "met" when setup and hold are met on the extraction and no
+# pin breaks its slew or capacitance limit, and "repair" otherwise.
 set met [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && [rule_misses] == 0}]
 set state [expr {$met ? "met" : "repair"}]
 set out [open $::env(RESULTS_DIR)/5_4_round${round}.state w]

@@ -1,22 +1,4 @@
-# Repair round on the routed ECO result
-#
-# The ECO stage (flow/eco.tcl) times the nets that it adds or changes from
-# placement estimates, and its clock delay buffers sit on long clock nets
-# whose estimate reads short: in run 16 its hold repair, with 20 ps of
-# margin, met -5.8 ps in its own view; after its route the extraction read
-# -12.4 ps, and sign-off -11.4 ps at FF, on scan steps between two leaves of
-# one fill-link slot tree, one of them behind a clock delay buffer that the
-# estimate had read about 30 ps early. A round times every net from the
-# extraction of the routed database, repairs what still fails with a small
-# margin, and routes only the nets that it changed.
-#
-# The extraction runs in a session of its own (flow/eco_extract.tcl), and
-# make runs the rounds (mk/flow.mk). This session never extracts: the
-# extractor drops the router's patches from the database that it reads
-# (see flow/eco.tcl), and a detailed route after it in one session, with the
-# unchanged nets' wires kept, counted 2,964,839 violations at 80% of its
-# first iteration on run 16's ECO result for 106 changed nets, as it had on
-# run 10's.
+# ECO repair round
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_round.odb 5_1_grt.sdc
@@ -30,18 +12,16 @@ set spef $::env(RESULTS_DIR)/5_4_round${round}.spef
 set_dont_use $::env(DONT_USE_CELLS)
 set ::env(SLEW_MARGIN) 20
 
-# Margins
+# Set the margins
 # Every net that a round leaves alone is timed from its extraction, so the
-# margin covers only the nets that the round adds or reroutes: short hold
-# buffer nets next to their loads. The extracted view of run 16's ECO result
-# read hold 1.0 ps worse than sign-off at FF (-12.4 against -11.4 ps).
+# margins cover only the nets that the round adds or reroutes, which are
+# short hold buffer nets next to their loads.
 set hold_margin 5
 set setup_margin 20
 
-# Insert a delay buffer before each endpoint that the hold repair left
-# The resizer can leave endpoints that it does not repair (RSZ-0064): run
-# 16's ECO left g_entry[5].locked_q's scan input at -5.8 ps for 400
-# iterations. Each pass puts one buffer before the endpoint's pin.
+# Put a delay buffer before each endpoint that the hold repair left
+# The resizer can stop with endpoints unrepaired (RSZ-0064). Each pass puts
+# one buffer before such an endpoint's pin.
 proc mend_hold {round passes cell} {
   set inserted 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
@@ -63,7 +43,7 @@ proc mend_hold {round passes cell} {
   return $inserted
 }
 
-# Pins over their slew limit, from the checker's report
+# List the pins over their slew limit from the checker's report
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -77,13 +57,9 @@ proc slew_violators {} {
   return [lsort -unique $pins]
 }
 
-# Size up the buffer that drives each pin that design repair left over its
-# slew limit
+# Size up the driver of each pin that design repair left over its slew limit
 # Design repair sizes a net from the Steiner estimate of its wire, and so
-# leaves a net whose route detours: run 16's u_data_path/net14747 runs
-# from a BUFx2 through about 200 um of wire for 67 um of distance, and its
-# load read 337.8 ps at SS in the ECO's view and at sign-off alike, with
-# the repair inserting nothing on it. Returns the number of cells sized.
+# misses a net whose route detours. Returns the number of cells sized.
 proc mend_slew {round cell} {
   set sized 0
   foreach name [slew_violators] {
@@ -110,7 +86,7 @@ proc mend_slew {round cell} {
   return $sized
 }
 
-# Every cell's master, fixed cells too
+# Record every cell's master, fixed cells too
 proc all_masters {block} {
   set masters {}
   foreach inst [$block getInsts] {
@@ -119,11 +95,10 @@ proc all_masters {block} {
   return $masters
 }
 
-# Nets on cells that are new or have another master
-# The masters are all_masters' from before the edits. The macros are fixed
-# and left out of the placed cells' masters: taken from those, run 16's
-# first round named 4,773 nets, every macro pin's among them, for 59 new
-# cells.
+# Find the nets on cells that are new or have another master
+# The masters come from all_masters before the edits. The placed cells'
+# masters leave out the fixed macros, and every macro pin's net would then
+# count as changed.
 proc changed_nets {block masters} {
   set nets {}
   foreach inst [$block getInsts] {
@@ -142,6 +117,8 @@ proc changed_nets {block masters} {
 }
 
 # Repair on the extraction, with estimates for what the repair adds
+# The extraction comes from eco_extract.tcl in a session of its own,
+# because the extractor drops the router's patches from the database.
 read_spef $spef
 read_constraints
 set misses [rule_misses]

@@ -116,13 +116,9 @@ for {set index 0} {$index < 16} {incr index} {
 }
 
 # Keep cells out of the edge strips beside both data rows
-# Between the core edge and a row's first macro, the halo leaves about 3 um
-# of rows. Cells there have only the M5 to M7 tracks over the macro next to
-# them for their wires: in run 07 the placer filled the north row's west
-# strip with the pass-through's input buffers, stage 1 and their hold
-# buffers, and global routing overflowed on 356 edges there. With the
-# strips blocked, stage 1 and stage 2 sit in the ends of the north band and
-# the central channel. Each blockage spans the row's height and its halos.
+# Cells between the core edge and a row's first macro have only the M5 to
+# M7 tracks over that macro for their wires, and global routing overflows
+# there. Each blockage spans the row's height and its halos.
 set row_x0 [expr {$core_x0 + $edge_strip}]
 set row_x1 [expr {$core_x1 - $edge_strip}]
 foreach row_y [list $south_row_y $north_row_y] {
@@ -259,14 +255,10 @@ spread_pins [dict get $pins fill] north [expr {$core_x0 + 2}] [expr {$center_x -
 spread_pins [dict get $pins evict] north [expr {$center_x + 2}] [expr {$core_x1 - 2}]
 
 # Place the pass-through at the north band's height, on M4 and M6
-# At the north row's height (run 07), the 528 wires of each side had to
-# reach their input or output buffers and stage 1 or 2 through the M5 to
-# M7 tracks over the row's end macro: the buffers and stages crowded into
-# the edge strip, and with the strips blocked (run 08) into the row's first
-# pair channel. Beside the north band the bus enters and leaves on the
-# band's own tracks, and the stages sit at its west and east ends. The
-# band is about 55 um high, so the pins alternate between M4 and M6, each
-# layer taking every other bit.
+# There the bus enters and leaves on the band's own tracks, with its stages
+# at the band's west and east ends, instead of crowding the north row's edge
+# strip and pair channels. The band is about 55 um high, so the pins
+# alternate between M4 and M6, each layer taking every other bit.
 set band_y0 [expr {$north_row_top + $halo}]
 set band_y1 [expr {$core_y1 - 1.0}]
 foreach {side prefix} {west pt_in east pt_out} {

@@ -34,12 +34,11 @@ global_route -end_incremental -allow_congestion \
 check_placement -verbose
 
 # Repair setup on the global routes with a margin
-# On run 12's 50 worst paths the global-route estimate with the fitted wire
-# RC was 71 ps too kind against the extraction (spread 11 ps), and placement
-# 156 ps, so setup is repaired here with 80 ps to spare. Hold is left to the
-# ECO stage, where the estimate errs on the safe side. Buffer removal stays
-# off: it merges two nets' routes, and the incremental router's usage count
-# then went below zero in run 08 (GRT-0228, an edge's usage read 65,535).
+# The global-route estimate with the fitted wire RC reads about 71 ps too
+# kind on the worst paths, so setup is repaired with 80 ps to spare, and
+# hold is left to the ECO stage, where the estimate errs on the safe side.
+# Buffer removal stays off, because it merges two nets' routes and breaks
+# the incremental router's usage count (GRT-0228).
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing_helper -setup -setup_margin 80 -skip_buffer_removal
@@ -49,14 +48,10 @@ global_route -end_incremental -allow_congestion \
 check_placement -verbose
 
 # Split the clock nets whose routes are slow
-# Two passes, each timed on the routes that the last one left. A limit
-# of 25 ps of wire is about a third of the 73 ps that run 15's worst net
-# had. On the tree of commit 56e0192 the split took core_clk's skew on the
-# global routes from 88.0 to 84.6 ps and its port registers from 50.7 to
-# 42.6 ps of the mean, with 42 copies. The split comes after the repairs,
-# since the resizer refuses to start on the parasitics that it leaves
-# (EST-0104, inconsistent parasitics state), even when they are estimated
-# again and the copies are connected to the supply first.
+# The split runs in two passes with a limit of 25 ps of wire, each timed on
+# the routes that the last one left. It comes after the repairs, since the
+# resizer refuses to start on the parasitics that it leaves (EST-0104), even
+# when they are estimated again and the copies are connected to the supply.
 source [file join [file dirname [info script]] grt_clock.tcl]
 source [file join [file dirname [info script]] eco_clock.tcl]
 estimate_parasitics -global_routing

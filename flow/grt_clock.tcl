@@ -1,34 +1,4 @@
-# Clock nets split on the global routes
-#
-# The clock tree is built and balanced on placement's wire estimate. The
-# routes of the gated trees' upper nets are much slower than that: in run
-# 15 the second-level net under the write-beat buffer 6's gate (a BUFx12f
-# for 13 leaf buffers over 53 by 101 um, 268 um of wire on M5 to M7) reached
-# one leaf after 73 ps of wire, and another after 11 ps, so that gate's
-# registers spread over 90 ps after routing where the clock-tree stage
-# had seen 26 ps; leaf buffer inputs on the write-beat buffer 1's net
-# reached 342 ps of slew.
-#
-# grt_split_clock_nets times the clock nets that drive clock buffers or
-# gates on the global routes, and splits each net whose wire delay to a
-# load exceeds the limit: the loads are parted in two by place, and the
-# part farther from the driver gets a copy of the driver of its own, fed
-# from the driver's input and placed beside it, so that each half carries
-# half the wire and load. Placed at the far part's centre instead, the
-# copies moved the long wire onto the net above and, on run 15's tree,
-# took the skew on the global routes from 162 to 276 ps. Only buffers are
-# copied, each as the same cell, so the function is unchanged. It returns
-# the number of copies.
-#
-# The top tree of core_clk (flow/cts_tree.tcl, buffers named clktree_*) is
-# left whole: its nets are long by design, and the clock-tree stage has
-# balanced the groups below it with those nets as they are. On run 18's
-# trial G the split gave the root's net a copy of the root for its two
-# southern branches (160 um of wire, a third of it on M3 to M5) and another
-# to one second-level net; the southern half of the tree then arrived
-# about 20 ps later than the northern half once routed in detail and
-# extracted, and the spread of the core_clk registers on the global routes
-# rose from 49.7 to 54.3 ps.
+# Clock net split on the global routes
 
 # Give the latest rising arrival at a pin in ps, or "" if none
 proc grt_clock_arrival {pin} {
@@ -100,6 +70,11 @@ proc grt_clock_halves {loads} {
   return [list $parts $centres]
 }
 
+# Split the clock nets that are slow on their global routes
+# A net whose wire delay to a load exceeds the limit has its loads parted in
+# two by place, and the far half gets a copy of the driver beside it. A copy
+# at the far half's centre would only move the long wire onto the net above.
+# Returns the number of copies.
 proc grt_split_clock_nets {limit_ps} {
   set block [ord::get_db_block]
   sta::worst_slack_cmd max
@@ -114,6 +89,8 @@ proc grt_split_clock_nets {limit_ps} {
     set driver_inst [$driver getInst]
     # Clock gates are not copied: only buffers, whose copies change no logic
     if {![regexp {^BUF} [[$driver_inst getMaster] getName]]} continue
+    # Leave the core_clk top tree whole, because the groups below it are
+    # balanced with its long nets
     if {[string match clktree_* [$driver_inst getName]]} continue
     # Nets that feed registers or macros directly are leaf clusters and
     # stay whole; the tree builder's dummy loads move with the buffers

@@ -4,9 +4,8 @@
 set_wire_rc -clock -layer M5
 
 # Route the clock nets without the tree's non-default rule
-# With the rule kept, the router met overflow at the west end of the north
-# row by dropping the rule one clock net at a time, each after 10 more
-# iterations (run 07), which did not end.
+# With the rule kept, the router drops it one congested clock net at a time,
+# each after 10 more iterations, and does not finish.
 set cleared 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -16,14 +15,11 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "grt: non-default rule taken off $cleared nets"
 
-
 # Move registers off long clock nets that also drive buffers
 # The global router keeps a clock net on the clock layers (M4 to M7) only
-# when it drives no register. The tree builder left single registers on a
-# few second-level nets of 120 to 230 um, so those nets were routed as
-# leaves on M2 and M3, and the leaves below them arrived up to 110 ps late
-# (run 08). A buffer at the registers takes them off such a net; nets of
-# up to 40 um, the size of a leaf cluster, are left as they are.
+# when it drives no register, so a long net with a register on it is routed
+# as a leaf on M2 and M3 and the leaves below it arrive late. Nets of up to
+# 40 um, the size of a leaf cluster, are left as they are.
 proc clock_sink {iterm} {
   return [regexp {^(DFF|SDF|fake)} [[[$iterm getInst] getMaster] getName]]
 }

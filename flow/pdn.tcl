@@ -31,9 +31,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Macro grid
 # The macros keep their supply on M4 stripes under an obstruction up to M4,
 # so M7 straps over each macro reach down to them and up to M8. The straps
-# stand 0.8 um and then every 4 um from a macro's edge: with 1.0 um, the
-# last strap over the 33.25 um overflow macro hung past the end of its M4
-# stripes, and the clipped via stacks broke M5.W.3 at 39 places (run 07).
+# stand 0.8 um and then every 4 um from a macro's edge, so that the last
+# strap over the 33.25 um overflow macro stays on its M4 stripes.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.256 -pitch 4.0 -offset 0.8
 add_pdn_connect -grid macros -layers {M4 M7} -cut_pitch {0.078 0.078}

@@ -89,3 +89,10 @@ RTL changes and wait for the next run.
 Hold after the tree is still on scan paths between gated groups, and the
 repair put in 8,598 hold buffers. The groups are balanced at the slow
 corner only.
+
+Flow notes
+----------
+
+Stacked on their clock gate, the delay buffers of a long chain measured
+about 80 ps early against their legal places. The clock script legalizes
+the buffers before each measurement.

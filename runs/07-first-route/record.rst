@@ -191,3 +191,15 @@ Next
 Keep stage 1 and the pass-through's input and hold buffers out of the 5 um
 strips beside both macro rows, then route again. The ECO stage must run to
 its end on that layout.
+
+Flow notes
+----------
+
+On this run's routed database, the read-data registers' clock leaves
+arrived up to 105 ps after the mean, and some pass-through leaves up to
+62 ps before it. The registers of one leaf net lay within 5 ps of each
+other.
+
+With the macro grid's M7 straps starting 1.0 um from a macro's edge, the
+last strap over the 33.25 um overflow macro hung past the end of its M4
+stripes, and the clipped via stacks broke M5.W.3 at 39 places.

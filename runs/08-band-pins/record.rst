@@ -237,3 +237,10 @@ Next
 - Run the ECO again with the don't-use cells barred, and find why its
   detailed route leaves markers that the route stage's does not.
 - Trace the 12 M2 shapes missing from the GDS.
+
+Flow notes
+----------
+
+The tree builder left single registers on a few second-level clock nets
+of 120 to 230 um. Those nets were routed as leaves on M2 and M3, and the
+leaves below them arrived up to 110 ps late.

@@ -163,3 +163,19 @@ Next
   ``u_lock_manager`` from the flow's post-placement ``repair_timing``,
   whose session does not set the don't-use list; fixing it changes the
   placement, so the whole back end would run again.
+
+Flow notes
+----------
+
+The layer RC in flow/wire_rc.tcl was fitted by
+``scripts/correlate_parasitics.tcl`` to this run's extracted routes,
+leaving out the nets of the 50 worst paths. The platform's table rates M6
+at 11.9 ohm/um where the extraction gives 16.8, and M7 at 0.147 fF/um
+against 0.192, so global-route estimates were about 87 ps too kind on
+those paths. With the fitted values the global-route estimate was 71 ps
+too kind (spread 11 ps), and placement's estimate 156 ps.
+
+On this run's global-route database, routing the 10% most critical nets
+first and weighing layer resistance took setup at the global-route
+estimate from -90.1 to -26.1 ps. M2 and M3 then carried 25% of the worst
+paths' wire instead of 30%, and the routing took 11 minutes instead of 7.

@@ -199,3 +199,10 @@ Not run
 empty build folder, and placement on 4 threads where ``make signoff`` uses
 8, so a clean rebuild may differ); DRC in the windows that the deck did
 not draw.
+
+Flow notes
+----------
+
+After routing, the registers of write-beat buffer 6's gate spread over
+90 ps where the clock-tree stage had seen 26 ps. Leaf buffer inputs on
+write-beat buffer 1's net reached 342 ps of slew.

@@ -339,3 +339,18 @@ Not run
 
 DRC in the windows that the deck did not draw. The ECO still routes every
 net again.
+
+Flow notes
+----------
+
+The ECO's placement estimate read the clock delay buffer before the
+capturing leaf of the worst hold path about 30 ps early. The ECO's hold
+repair left the scan input of ``g_entry[5].locked_q`` at -5.8 ps for 400
+iterations (RSZ-0064). The pin at 337.8 ps of slew is a load of
+``u_data_path/net14747``, which runs from a BUFx2 through about 200 um of
+wire for 67 um of distance; the ECO's view and sign-off read the same
+337.8 ps at SS, and the repair inserted nothing on the net.
+
+On the clock tree of commit ``56e0192``, the clock-net split on the global
+routes took the ``core_clk`` skew from 88.0 to 84.6 ps and its port
+registers from 50.7 to 42.6 ps of the mean, with 42 copies.
