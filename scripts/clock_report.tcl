@@ -33,7 +33,10 @@ set_propagated_clock [all_clocks]
 
 # Time the clock wires
 if {$spef_file ne ""} {
-  read_spef $spef_file
+  if {[catch {read_spef $spef_file} message]} {
+    puts "FAIL clock_report: $message"
+    exit 1
+  }
   puts "clock_report: $odb_file at $corner with $spef_file"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
@@ -46,22 +49,36 @@ sta::worst_slack_cmd max
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Give the latest rising arrival at a pin in ps, or "" if none
-proc arrival {pin} {
+# Give the earliest or latest rising arrival at a pin in ps, or "" if none
+proc edge_arrival {pin side} {
   set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  set latest ""
+  set paths [$vertex path_iterator rise $side]
+  set found ""
   while {[$paths has_next]} {
     set time [[$paths next] arrival]
-    if {$latest eq "" || $time > $latest} {
-      set latest $time
+    if {$found eq "" || ($side eq "max" ? $time > $found : $time < $found)} {
+      set found $time
     }
   }
   $paths finish
-  if {$latest eq ""} {
+  if {$found eq ""} {
     return ""
   }
-  return [expr {$latest * 1e12}]
+  return [expr {$found * 1e12}]
+}
+
+# Give a pin's insertion delay and late arrival in ps, or "" if it has no clock
+# Each pin counts midway between its early and late arrival under the SDC's
+# 0.95 and 1.05 derates, as the port budgets' mean arrival and signoff count
+# it. The late arrival alone carries the late derate and the upper end of
+# the Liberty pin capacitance ranges, so it reads well above that mean.
+proc arrival {pin} {
+  set early [edge_arrival $pin min]
+  set late [edge_arrival $pin max]
+  if {$early eq "" || $late eq ""} {
+    return ""
+  }
+  return [list [expr {($early + $late) / 2}] $late]
 }
 
 proc is_register {master} {
@@ -264,14 +281,15 @@ dict for {name sink} $sinks {
       lappend keys [expr {[dict get $sink x] < $core_center ? "bus_clk west" : "bus_clk east"}]
     }
   }
-  set time [arrival $pin]
-  if {$time eq ""} {
+  set times [arrival $pin]
+  if {$times eq ""} {
     fail "no clock arrival at $name"
     continue
   }
+  lassign $times time late
   set slew [get_property $pin slew_max]
   foreach key $keys {
-    dict lappend groups $key [list $time $slew]
+    dict lappend groups $key [list $time $slew $late]
   }
 }
 
@@ -296,10 +314,13 @@ if {$gate_groups == 0} {
 
 # Report each group against its clock's register mean
 set means {}
+set late_means {}
 foreach clock {core_clk bus_clk} {
   if {![dict exists $groups "$clock registers"]} continue
   set times [lmap entry [dict get $groups "$clock registers"] {lindex $entry 0}]
   dict set means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set times [lmap entry [dict get $groups "$clock registers"] {lindex $entry 2}]
+  dict set late_means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 puts [format "%-72s %6s %8s %8s %8s %8s %7s" group count min mean max spread slew]
 foreach key [lsort [dict keys $groups]] {
@@ -331,8 +352,9 @@ foreach clock {core_clk bus_clk} {
       set port_spread [expr {max($port_spread, abs([lindex $entry 0] - [dict get $means $clock]))}]
     }
   }
-  puts [format "clock_report: %s at %s, mean insertion %.1f ps, global skew %.1f ps (%.1f to %.1f), port registers within %.1f ps of the mean, worst slew %.1f ps" \
-    $clock $corner [dict get $means $clock] [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] \
+  puts [format "clock_report: %s at %s, mean insertion %.1f ps (registers, each midway between its early and late arrival under the SDC's 5%% derates; late arrival alone %.1f ps), global skew %.1f ps (%.1f to %.1f), port registers within %.1f ps of the mean, worst slew %.1f ps" \
+    $clock $corner [dict get $means $clock] [dict get $late_means $clock] \
+    [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] \
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $port_spread [tcl::mathfunc::max {*}$slews]]
 }
 
