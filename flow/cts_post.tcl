@@ -93,19 +93,12 @@ foreach inst [$block getInsts] {
   dict lappend gates $clock [list $inst $registers]
 }
 
-# Delay the early groups of each clock to its latest group
-# A BUFx2 goes before an early gate or register for each step of delay
-# that it lacks (see the passes below).
-# The hook is sourced inside a procedure, so the count is global.
+# Put a BUFx2 delay buffer before a clock pin, placed at x y
+# The hook is sourced inside a procedure, so the counts are global.
 set ::gate_delays 0
-proc delay_gate {gate} {
+set ::leaf_delays 0
+proc delay_pin {clock_pin name x y} {
   set block [ord::get_db_block]
-  set name gate_delay_$::gate_delays
-  incr ::gate_delays
-  set clock_pin [$gate findITerm CLK]
-  if {$clock_pin eq "NULL"} {
-    set clock_pin [$gate findITerm A]
-  }
   set feed [$clock_pin getNet]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
   set net [odb::dbNet_create $block ${name}_net]
@@ -114,9 +107,42 @@ proc delay_gate {gate} {
   [$buffer findITerm Y] connect $net
   $clock_pin disconnect
   $clock_pin connect $net
-  lassign [$gate getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+}
+
+# Delay a clock gate or a register without a gate
+proc delay_gate {gate} {
+  set clock_pin [$gate findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    set clock_pin [$gate findITerm A]
+  }
+  lassign [$gate getLocation] x y
+  delay_pin $clock_pin gate_delay_$::gate_delays $x $y
+  incr ::gate_delays
+}
+
+# Delay a leaf buffer of the top tree, and so every gate below it
+proc delay_leaf {leaf} {
+  lassign [$leaf getLocation] x y
+  delay_pin [$leaf findITerm A] leaf_delay_$::leaf_delays $x $y
+  incr ::leaf_delays
+}
+
+# Take out the delay buffer that drives a clock pin, if its name matches
+proc undelay_pin {clock_pin pattern} {
+  set net [$clock_pin getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match $pattern [[$driver getInst] getName]]} {
+    return 0
+  }
+  set buffer [$driver getInst]
+  set feed [[$buffer findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $feed
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  return 1
 }
 
 # Take the registers outside any gate as groups of one
@@ -190,14 +216,13 @@ foreach iterm $macro_pins {
 }
 puts "cts: [llength $macro_pins] macro clock pins buffered on the top tree's leaves"
 
-# Aim the macro pins at the latest gated group
+# Aim the macro pins at the median gated group
+# The pins are topped up to the registers' mean after the balancing.
 detailed_placement
 estimate_parasitics -placement
-set macro_target 0.0
-foreach entry [dict get $gates core_clk] {
-  set macro_target [expr {max($macro_target, [mean_arrival [lindex $entry 1]])}]
-}
-puts [format "cts: macro clock pins aimed at %.1f ps, the latest core_clk group" $macro_target]
+set group_means [lsort -real [lmap entry [dict get $gates core_clk] {mean_arrival [lindex $entry 1]}]]
+set macro_target [lindex $group_means [expr {[llength $group_means] / 2}]]
+puts [format "cts: macro clock pins aimed at %.1f ps, the median core_clk group" $macro_target]
 
 # Add buffers beside each pin until it arrives within 15 ps of a target
 # Returns the entries with their stage counts.
@@ -227,26 +252,88 @@ proc macro_top_up {entries target} {
 set macro_entries [macro_top_up $pending $macro_target]
 
 # Take out the delay buffer next to a gate or register, if there is one
+set ::gate_delays_removed 0
 proc undelay_gate {gate} {
   set clock_pin [$gate findITerm CLK]
   if {$clock_pin eq "NULL"} {
     set clock_pin [$gate findITerm A]
   }
-  set net [$clock_pin getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match gate_delay_* [[$driver getInst] getName]]} {
-    return 0
-  }
-  set buffer [$driver getInst]
-  set feed [[$buffer findITerm A] getNet]
-  $clock_pin disconnect
-  $clock_pin connect $feed
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $net
-  incr ::gate_delays_removed
-  return 1
+  set removed [undelay_pin $clock_pin gate_delay_*]
+  incr ::gate_delays_removed $removed
+  return $removed
 }
-set ::gate_delays_removed 0
+
+# Find the top-tree leaf that drives a core_clk gate or register
+proc gate_leaf {gate} {
+  set clock_pin [$gate findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    set clock_pin [$gate findITerm A]
+  }
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match clktree_* [[$driver getInst] getName]]} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+# Give the midpoint of the earliest and latest group means of a leaf
+proc leaf_centre {registers_by_group} {
+  set means [lmap registers $registers_by_group {mean_arrival $registers}]
+  return [expr {([tcl::mathfunc::min {*}$means] + [tcl::mathfunc::max {*}$means]) / 2.0}]
+}
+
+# Align the leaves of the core_clk top tree
+# Delay buffers before a leaf buffer serve every gate of the leaf at once.
+# The leaves differ by their wires from the root, while the gates under one
+# leaf differ mainly by their register count, which the group passes below
+# leave alone within a band.
+set leaves {}
+foreach entry [dict get $gates core_clk] {
+  set leaf [gate_leaf [lindex $entry 0]]
+  if {$leaf ne ""} {
+    dict lappend leaves [$leaf getName] [lindex $entry 1]
+  }
+}
+set leaf_names [dict keys $leaves]
+set leaf_before [lmap name $leaf_names {leaf_centre [dict get $leaves $name]}]
+set leaf_centres $leaf_before
+set leaf_buffers [lrepeat [llength $leaf_names] 0]
+set leaf_target [tcl::mathfunc::max {*}$leaf_centres]
+puts [format "cts: core_clk, %d top-tree leaves, centres %.1f to %.1f ps" [llength $leaf_names] \
+  [tcl::mathfunc::min {*}$leaf_centres] $leaf_target]
+for {set pass 0} {$pass < 3} {incr pass} {
+  set changed 0
+  for {set i 0} {$i < [llength $leaf_names]} {incr i} {
+    set centre [lindex $leaf_centres $i]
+    set placed [lindex $leaf_buffers $i]
+    set step [expr {$placed > 0 ? max(($centre - [lindex $leaf_before $i]) / $placed, 5.0) : 17.0}]
+    set more [expr {int(round(($leaf_target - $centre) / $step))}]
+    set more [expr {max($more, -$placed)}]
+    if {$more == 0} continue
+    set leaf [$block findInst [lindex $leaf_names $i]]
+    for {set k 0} {$k < abs($more)} {incr k} {
+      if {$more > 0} {
+        delay_leaf $leaf
+      } else {
+        undelay_pin [$leaf findITerm A] leaf_delay_*
+      }
+    }
+    lset leaf_buffers $i [expr {$placed + $more}]
+    incr changed
+  }
+  if {$changed == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+  set leaf_centres [lmap name $leaf_names {leaf_centre [dict get $leaves $name]}]
+  puts [format "cts: core_clk leaf pass %d, %d leaves changed, centres %.1f to %.1f ps" $pass $changed \
+    [tcl::mathfunc::min {*}$leaf_centres] [tcl::mathfunc::max {*}$leaf_centres]]
+}
+puts "cts: [tcl::mathop::+ {*}$leaf_buffers] delay buffers put before top-tree leaves"
+
+# Set the group band of each clock
+# core_clk groups within 10 ps of the registers' mean keep their place, and
+# every bus_clk group is brought to the latest one.
+set group_bands {core_clk 10.0 bus_clk 0.0}
 
 dict for {clock entries} $gates {
   set count [llength $entries]
@@ -260,17 +347,28 @@ dict for {clock entries} $gates {
   puts [format "cts: %s, %d groups, means %.1f to %.1f ps" $clock $count \
     [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 
-  # Bring each group to the latest group's mean in three passes
+  # Bring the groups outside the band to the target in three passes
   # The first pass counts 20 ps per buffer, and the later ones use the step
-  # measured on the group. The target stays at the latest mean before
-  # balancing, because a target raised after each pass climbs with each
-  # overshoot.
-  set target [tcl::mathfunc::max {*}$means]
+  # measured on the group. The target stays where it was before balancing,
+  # because a target raised after each pass climbs with each overshoot.
+  set band [dict get $group_bands $clock]
+  if {$band > 0} {
+    set weighted 0.0
+    set total 0
+    foreach entry $entries mean $means {
+      set weighted [expr {$weighted + $mean * [llength [lindex $entry 1]]}]
+      incr total [llength [lindex $entry 1]]
+    }
+    set target [expr {$weighted / $total}]
+  } else {
+    set target [tcl::mathfunc::max {*}$means]
+  }
   for {set pass 0} {$pass < 3} {incr pass} {
     set changed 0
     for {set i 0} {$i < $count} {incr i} {
       set mean [lindex $means $i]
       set placed [lindex $buffers $i]
+      if {abs($target - $mean) <= $band} continue
       set step [expr {$placed > 0 ? max(([lindex $means $i] - [lindex $before $i]) / $placed, 5.0) : 20.0}]
       set more [expr {int(round(($target - $mean) / $step))}]
       if {$more > 0} {
@@ -326,6 +424,10 @@ puts [format "cts: core_clk registers %d, mean arrival %.1f ps, spread %.1f to %
 # target. Buffers added beside a pin do not load the register tree.
 puts "cts: macro clock pins topped up to the registers' mean"
 set macro_entries [macro_top_up $macro_entries $target]
+
+# Stitch the scan chains again along the clock tree
+# Links between flip-flops of one gate copy see almost no skew at hold.
+source $::env(FLOW_ROOT)/flow/scan_restitch.tcl
 
 # Connect the new buffers to the supply
 global_connect

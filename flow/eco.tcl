@@ -15,6 +15,8 @@ puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew or capacitance m
   [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $misses]
 
 set masters [placed_masters $block]
+set every_master [all_masters $block]
+set pins_before [net_pins $block]
 set cells_before [llength [$block getInsts]]
 
 # Start an incremental global route from the route stage's guides
@@ -40,7 +42,7 @@ read_spef $::env(RESULTS_DIR)/5_3_eco_before.spef
 read_constraints
 
 # Repair only when something fails
-set hold_margin 20e-12
+set hold_margin 5e-12
 if {$clock_edits == 0 && $setup_slack >= 0 && $hold_slack >= $hold_margin && $misses == 0} {
   puts "eco: nothing to repair"
   file copy -force $::env(RESULTS_DIR)/5_2_drt.odb $::env(RESULTS_DIR)/5_3_eco.odb
@@ -61,11 +63,13 @@ if {$misses > 0} {
 }
 
 # Repair setup and hold with margins for the reroute
-# The margins cover what the reroute costs, about 62 ps of setup and 19 ps
-# of hold. Buffer removal stays off, because it merges two nets' global
-# routes and the routes read back from the routed database do not join
-# every pin (GRT-0703).
-repair_timing_helper -skip_buffer_removal -setup_margin 60 -hold_margin 20
+# The margins cover the difference between this view and the extracted
+# result of the reroute, a few ps of hold and of setup with the changed
+# nets estimated from placement, and the repair rounds take what is left.
+# Buffer removal stays off, because it merges two nets' global routes and
+# the routes read back from the routed database do not join every pin
+# (GRT-0703).
+repair_timing_helper -skip_buffer_removal -setup_margin 15 -hold_margin 5
 report_state "eco: repaired"
 
 # Legalize the new and resized cells
@@ -78,19 +82,33 @@ global_connect
 
 # Route again along the kept guides
 # The incremental global route gives new guides only to the nets that the
-# edits changed, which costs far less setup than a fresh global route. All
-# signal wires are taken off, because the router fails when it has to keep
-# the unchanged nets' wires.
+# edits changed, which costs far less setup than a fresh global route.
+# When the edits change few nets, only their wires are taken off, as in the
+# repair rounds. Otherwise all signal wires are taken off, because the
+# router failed when it had to keep the wires of most nets round thousands
+# of changed ones.
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set edited [edited_nets $block $pins_before $every_master]
+set signal_nets [dict size $pins_before]
+if {[llength $edited] <= $signal_nets / 10} {
+  set cleared_nets $edited
+} else {
+  set cleared_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      lappend cleared_nets $net
+    }
+  }
+}
 set cleared 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+foreach net $cleared_nets {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
 }
-puts "eco: wires of $cleared nets taken off, guides kept"
+puts "eco: [llength $edited] of $signal_nets nets changed, wires of $cleared nets taken off, guides kept"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
   -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 

@@ -76,14 +76,15 @@ proc eco_balance_clocks {bands} {
 
     # Find the delay buffers above each leaf, nearest first
     # A leaf's chain is the run of gate_delay buffers above its driver, or
-    # above the clock gate that its buffers hang from.
+    # above the clock gate that its buffers hang from, or else the run of
+    # leaf_delay buffers above its top-tree leaf.
     set chains {}
     set chain_of {}
     dict for {leaf pins} $leaves {
       set chain {}
       set inst [eco_clock_driver [$block findNet $leaf]]
       while {$inst ne ""} {
-        if {[string match gate_delay_* [$inst getName]]} {
+        if {[regexp {^(gate|leaf)_delay_} [$inst getName]]} {
           lappend chain $inst
         } elseif {[llength $chain] > 0} {
           break

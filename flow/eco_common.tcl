@@ -71,3 +71,70 @@ proc legalize_changed {block masters} {
   }
   return [llength $locked]
 }
+
+# Record every cell's master, fixed cells too
+proc all_masters {block} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Find the nets on cells that are new or have another master
+# The masters come from all_masters before the edits. The placed cells'
+# masters leave out the fixed macros, and every macro pin's net would then
+# count as changed.
+proc changed_nets {block masters} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# Record each signal net's pins by instance and pin name
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Find the nets whose pins changed since net_pins, with those of changed cells
+# A clock edit that takes a buffer out moves its loads to the buffer's input
+# net, whose driver is unchanged.
+proc edited_nets {block pins masters} {
+  set nets {}
+  foreach net [changed_nets $block $masters] {
+    dict set nets [$net getName] $net
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $nets $name]} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [lsort $names]} {
+      dict set nets $name $net
+    }
+  }
+  return [dict values $nets]
+}

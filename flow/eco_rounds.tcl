@@ -86,36 +86,6 @@ proc mend_slew {round cell} {
   return $sized
 }
 
-# Record every cell's master, fixed cells too
-proc all_masters {block} {
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  return $masters
-}
-
-# Find the nets on cells that are new or have another master
-# The masters come from all_masters before the edits. The placed cells'
-# masters leave out the fixed macros, and every macro pin's net would then
-# count as changed.
-proc changed_nets {block masters} {
-  set nets {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  return [dict values $nets]
-}
-
 # Repair on the extraction, with estimates for what the repair adds
 # The extraction comes from eco_extract.tcl in a session of its own,
 # because the extractor drops the router's patches from the database.
