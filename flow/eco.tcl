@@ -4,9 +4,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_drt.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 
-# Time the routed database
+# Time the routed database on its extraction
 source [file join [file dirname [info script]] eco_common.tcl]
-read_extracted 5_3_eco_before
+read_spef $::env(RESULTS_DIR)/5_3_eco_before.spef
 read_constraints
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
@@ -84,9 +84,10 @@ global_connect
 # The incremental global route gives new guides only to the nets that the
 # edits changed, which costs far less setup than a fresh global route.
 # When the edits change few nets, only their wires are taken off, as in the
-# repair rounds. Otherwise all signal wires are taken off, because the
-# router failed when it had to keep the wires of most nets round thousands
-# of changed ones.
+# repair rounds, and the other nets keep their wires and patches, since the
+# extraction ran in a session of its own. Otherwise all signal wires are
+# taken off, because the router fails when it has to keep the wires of
+# most nets round thousands of changed ones.
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set edited [edited_nets $block $pins_before $every_master]

@@ -33,7 +33,7 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_ROOT)/flow/floorplan.tcl $(FLOW_ROOT)/flow/pdn.tc
 FLOW_PLACE_INPUTS = $(FLOW_ROOT)/flow/scan.tcl $(FLOW_ROOT)/flow/place_repair_pre.tcl $(FLOW_ROOT)/flow/place_repair.tcl
 FLOW_CTS_INPUTS = $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_split.tcl $(FLOW_ROOT)/flow/cts_tree.tcl $(FLOW_ROOT)/flow/cts_post.tcl $(FLOW_ROOT)/flow/scan_restitch.tcl
 FLOW_GRT_INPUTS = $(FLOW_ROOT)/flow/route.mk $(FLOW_ROOT)/flow/grt_pre.tcl $(FLOW_ROOT)/flow/wire_rc.tcl $(FLOW_ROOT)/flow/global_route.tcl $(FLOW_ROOT)/flow/grt_clock.tcl
-FLOW_ECO_INPUTS = $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/eco_clock.tcl $(FLOW_ROOT)/flow/wire_rc.tcl
+FLOW_ECO_INPUTS = $(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/eco_clock.tcl $(FLOW_ROOT)/flow/wire_rc.tcl
 FLOW_ROUNDS_INPUTS = $(FLOW_ROOT)/mk/flow.mk $(FLOW_ROOT)/flow/eco_rounds.tcl $(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/eco_clock.tcl $(FLOW_ROOT)/flow/wire_rc.tcl
 FLOW_FINISH_INPUTS = $(FLOW_ROOT)/flow/final_pre.tcl
 FLOW_GDS_INPUTS = $(FLOW_ROOT)/scripts/def_split_wire_ends.py
@@ -143,7 +143,9 @@ route: $(FLOW_RESULTS)/5_2_drt.odb
 # ECO on the routed database
 $(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_STAMPS)/eco.md5 $(FLOW_RESULTS)/5_2_drt.odb
 	@echo "flow: eco"
-	rm -f $@
+	rm -f $@ $(FLOW_RESULTS)/5_3_eco_before.*
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract ECO_ROUND=0
+	@test -f $(FLOW_RESULTS)/5_3_eco_before.state
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
 	@test -f $@
 
