@@ -9,6 +9,7 @@ export NUM_CORES
 -include mk/bench.mk
 -include mk/scan.mk
 -include mk/views.mk
+-include mk/report.mk
 include mk/signoff.mk
 include mk/ci.mk
 
