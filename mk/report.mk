@@ -18,3 +18,9 @@ hold-classes:
 HOLD_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 hold-buffers:
 	python3 $(FLOW_ROOT)/scripts/hold_buffers.py $(HOLD_NETLIST) $(wildcard $(FLOW_PLATFORM_DIR)/lef/*.lef)
+
+# Wire estimates against the extraction over the worst setup paths
+# CORR_ODB, CORR_SDC, CORR_SPEF and CORR_SETTINGS name other inputs.
+.PHONY: correlate-parasitics
+correlate-parasitics:
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/correlate_parasitics.tcl RUN_LOG_NAME_STEM=correlate_parasitics

@@ -102,47 +102,102 @@ proc ps {value} {
 proc point_list {end} {
   set points {}
   foreach point [get_property $end points] {
-    lappend points [list [$point pin] [$point edge] [expr {[$point arrival] * 1e12}]]
+    lappend points [list [get_full_name [$point pin]] [$point edge] [expr {[$point arrival] * 1e12}]]
   }
   return $points
+}
+
+proc clock_name {clock} {
+  return [expr {$clock eq "" || $clock eq "NULL" ? "-" : [get_full_name $clock]}]
+}
+
+# Name a path by its startpoint, endpoint and clocks
+# The capture clock carries its edge. These names are the same in every
+# view, where the timer's path handles are not.
+proc path_key {end} {
+  set edge [$end target_clk_edge]
+  set capture [clock_name [get_property $end endpoint_clock]]
+  if {$edge ne "" && $edge ne "NULL"} {
+    append capture [$edge transition]
+  }
+  return [list [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] \
+    [clock_name [get_property $end startpoint_clock]] $capture]
+}
+
+proc key_text {key} {
+  lassign $key start end launch capture
+  return "$start to $end ($launch to $capture)"
 }
 
 set paths {}
 foreach entry $ranked {
   lassign $entry slack end
-  lappend paths [dict create start [get_property $end startpoint] \
-    points [point_list $end] extracted [list [ps $slack] [point_list $end]]]
+  lappend paths [dict create key [path_key $end] points [point_list $end]]
+}
+
+proc find_point {name} {
+  set pin [sta::find_pin $name]
+  return [expr {$pin eq "NULL" ? "" : $pin}]
+}
+
+proc point_edges {points} {
+  set edges {}
+  foreach point $points {
+    lappend edges [lrange $point 0 1]
+  }
+  return $edges
 }
 
 # Time one recorded path again in the current view
-# Every pin and edge of the path is given, so the search returns exactly
-# that path or none.
+# Every pin and edge of the path is given, and the path kept is the one
+# with the recorded startpoint, endpoint and clocks. A port timed against
+# both clocks (scan_en) gives one path for each, so more than one is asked for.
 proc retime {path} {
   set points [dict get $path points]
-  set start [dict get $path start]
-  set arguments [list -path_delay max -corner slow -group_path_count 1 -endpoint_path_count 1 -from $start]
+  set start_name [lindex [dict get $path key] 0]
+  set start [find_point $start_name]
+  if {$start eq ""} {
+    return {}
+  }
+  set arguments [list -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 10 -from $start]
   set last [expr {[llength $points] - 1}]
-  for {set i 0} {$i < $last} {incr i} {
-    lassign [lindex $points $i] pin edge
-    if {$i == 0 && [get_full_name $pin] eq [get_full_name $start]} continue
-    lappend arguments [expr {$edge eq "^" ? "-rise_through" : "-fall_through"}] $pin
+  for {set i 0} {$i <= $last} {incr i} {
+    lassign [lindex $points $i] name edge
+    if {$i == 0 && $name eq $start_name} continue
+    set pin [find_point $name]
+    if {$pin eq ""} {
+      return {}
+    }
+    if {$i < $last} {
+      lappend arguments [expr {$edge eq "^" ? "-rise_through" : "-fall_through"}] $pin
+    } else {
+      lappend arguments [expr {$edge eq "^" ? "-rise_to" : "-fall_to"}] $pin
+    }
   }
-  lassign [lindex $points $last] pin edge
-  lappend arguments [expr {$edge eq "^" ? "-rise_to" : "-fall_to"}] $pin
-  set found [find_timing_paths {*}$arguments]
-  if {[llength $found] != 1} {
-    return {}
+  foreach end [find_timing_paths {*}$arguments] {
+    if {[path_key $end] ne [dict get $path key]} continue
+    set timed [point_list $end]
+    if {[point_edges $timed] ne [point_edges $points]} continue
+    return [list [ps [get_property $end slack]] $timed]
   }
-  set end [lindex $found 0]
-  set timed [point_list $end]
-  if {[llength $timed] != [llength $points]} {
-    return {}
-  }
-  return [list [ps [get_property $end slack]] $timed]
+  return {}
 }
 
-proc pin_name {pin} {
-  return [get_full_name $pin]
+# Find the net that a path point loads
+# A top-level port has no net of its own in the timer, so its net is
+# taken from the port's terminal.
+proc point_net {name} {
+  set pin [find_point $name]
+  if {$pin eq ""} {
+    return ""
+  }
+  if {[$pin is_top_level_port]} {
+    set term [$pin term]
+    set net [expr {$term eq "NULL" ? "NULL" : [$term net]}]
+  } else {
+    set net [$pin net]
+  }
+  return [expr {$net eq "NULL" ? "" : $net}]
 }
 
 # Drop the database's escapes, as the timer gives names without them
@@ -163,10 +218,10 @@ set db_nets {}
 foreach path $paths {
   set points [dict get $path points]
   for {set i 1} {$i < [llength $points]} {incr i} {
-    set from [pin_name [lindex $points [expr {$i - 1}] 0]]
-    set to [pin_name [lindex $points $i 0]]
+    set from [lindex $points [expr {$i - 1}] 0]
+    set to [lindex $points $i 0]
     if {[owner $from] eq [owner $to] && [owner $to] ne ""} continue
-    set net [get_nets -quiet -of_objects [lindex $points $i 0]]
+    set net [point_net $to]
     if {$net eq ""} continue
     set name [get_full_name $net]
     dict set net_objects $name $net
@@ -251,31 +306,60 @@ proc record_caps {view} {
   }
 }
 
+# Write one row for each path with its slack in every view
+proc write_path_report {views} {
+  global paths timing missing report_dir
+  set channel [open $report_dir/correlate_paths.tsv w]
+  set header [list path startpoint endpoint launch_clock capture_clock]
+  foreach view $views {
+    lappend header slack_ps_$view
+  }
+  puts $channel [join [concat $header missing_in] \t]
+  set index 0
+  foreach path $paths {
+    set row [list [expr {$index + 1}] {*}[dict get $path key]]
+    foreach view $views {
+      lappend row [expr {[dict exists $timing $view $index] ? [format %.1f [lindex [dict get $timing $view $index] 0]] : "-"}]
+    }
+    lappend row [expr {[dict exists $missing $index] ? [join [dict get $missing $index] ,] : "-"}]
+    puts $channel [join $row \t]
+    incr index
+  }
+  close $channel
+}
+
 # Time every path in a view
+# A path that is not found again is named and left out of the comparison.
+# More than a tenth of the paths missing means that the views no longer
+# describe the same paths, so the run fails.
+set missing_limit [expr {$path_count / 10}]
+set missing {}
+
 proc time_view {view} {
-  global paths timing
-  set missing 0
+  global paths timing missing missing_limit views
   set index 0
   foreach path $paths {
     set result [retime $path]
     if {$result eq ""} {
-      incr missing
+      dict lappend missing $index $view
+      puts "correlate: path [expr {$index + 1}] not found in the $view view: [key_text [dict get $path key]]"
     } else {
       dict set timing $view $index $result
     }
     incr index
   }
-  return $missing
+  if {[dict size $missing] > $missing_limit} {
+    write_path_report [concat $views $view]
+    fail "[dict size $missing] of [llength $paths] paths not found in every view, at most $missing_limit may be"
+  }
 }
 
 set timing {}
 set wire_cap {}
-set views {extracted}
-set index 0
-foreach path $paths {
-  dict set timing extracted $index [dict get $path extracted]
-  incr index
-}
+set views {}
+progress "timing the paths again in the extracted view"
+time_view extracted
+lappend views extracted
 record_caps extracted
 set extracted_cap_total 0.0
 dict for {name cap} [dict get $wire_cap extracted] {
@@ -292,10 +376,7 @@ proc estimate_view {view mode} {
   if {[catch {estimate_parasitics $mode} message]} {
     fail "cannot estimate $view: $message"
   }
-  set missing [time_view $view]
-  if {$missing > 0} {
-    fail "$missing of the paths were not found again in the $view view"
-  }
+  time_view $view
   record_caps $view
   lappend views $view
 }
@@ -514,6 +595,23 @@ if {[catch {
 estimate_view placement_fitted -placement
 estimate_view global_route_fitted -global_routing
 
+# List the paths left out of the comparison
+write_path_report $views
+set compared {}
+for {set index 0} {$index < [llength $paths]} {incr index} {
+  if {![dict exists $missing $index]} {
+    lappend compared $index
+  }
+}
+if {[dict size $missing] == 0} {
+  puts "correlate: all [llength $paths] paths found in every view"
+} else {
+  puts "correlate: [dict size $missing] of [llength $paths] paths not found in every view (at most $missing_limit may be), left out:"
+  dict for {index missed} $missing {
+    puts [format "%3d %s, not in %s" [expr {$index + 1}] [key_text [dict get [lindex $paths $index] key]] [join $missed ", "]]
+  }
+}
+
 # Write one row for each net stage of every path
 proc stage_delays {view index} {
   global timing
@@ -544,20 +642,20 @@ set view_count [llength $views]
 set class_error {}
 set net_rows {}
 set net_paths {}
-set index 0
-foreach path $paths {
-  set points [dict get $path points]
+foreach index $compared {
+  set points [dict get [lindex $paths $index] points]
   foreach view $views {
     set delays($view) [stage_delays $view $index]
   }
   for {set i 1} {$i < [llength $points]} {incr i} {
-    set from [pin_name [lindex $points [expr {$i - 1}] 0]]
-    set to [pin_name [lindex $points $i 0]]
+    set from [lindex $points [expr {$i - 1}] 0]
+    set to [lindex $points $i 0]
     if {[owner $from] eq [owner $to] && [owner $to] ne ""} continue
-    set net [get_nets -quiet -of_objects [lindex $points $i 0]]
+    set net [point_net $to]
     if {$net eq ""} continue
     set name [get_full_name $net]
-    set fanout [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    set fanout [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+      + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
     set routed_values [layer_lengths drt $name]
     set grt_values [layer_lengths grt $name]
     set row [list [expr {$index + 1}] $name [dict get $net_class $name] $fanout \
@@ -589,7 +687,6 @@ foreach path $paths {
       add class_error [list [lindex $views $position] $class] $error
     }
   }
-  incr index
 }
 close $channel
 
@@ -657,22 +754,26 @@ proc mean_spread {values} {
 puts "correlate: per-path slack (ps) by view: [join $views { / }]"
 set index 0
 foreach path $paths {
-  set line [format "%3d %-56s" [expr {$index + 1}] [pin_name [lindex [dict get $path points] end 0]]]
+  set line [format "%3d %-56s" [expr {$index + 1}] [lindex [dict get $path key] 1]]
   foreach view $views {
-    append line [format " %7.1f" [lindex [dict get $timing $view $index] 0]]
+    if {[dict exists $timing $view $index]} {
+      append line [format " %7.1f" [lindex [dict get $timing $view $index] 0]]
+    } else {
+      append line [format " %7s" -]
+    }
   }
   puts $line
   incr index
 }
 
-puts "correlate: summary over [llength $paths] paths, estimate against extracted (ps)"
+puts "correlate: summary over [llength $compared] paths, estimate against extracted (ps)"
 puts [format "%-22s %9s %7s %7s %7s   %8s %7s   %9s" view slack_err spread min max data_err spread clock_err]
 set data_mean {}
 foreach view [lrange $views 1 end] {
   set slack_errors {}
   set data_errors {}
   set clock_errors {}
-  for {set index 0} {$index < [llength $paths]} {incr index} {
+  foreach index $compared {
     lassign [dict get $timing extracted $index] extracted_slack extracted_points
     lassign [dict get $timing $view $index] view_slack view_points
     set slack_error [expr {$view_slack - $extracted_slack}]
@@ -766,4 +867,4 @@ foreach layer [lsort [dict keys $layer_fit]] {
 }
 puts [format "signal %6d %9.1f %9.1f %9.3f %9.3f  (per um of Steiner length)" $fit_nets \
   [expr {$fit_signal_res * 1000.0}] [expr {$signal_res * 1000.0}] $fit_signal_cap $signal_cap]
-puts "correlate: proposed settings in $proposal, per-stage rows in $table"
+puts "correlate: proposed settings in $proposal, per-stage rows in $table, per-path slacks in $report_dir/correlate_paths.tsv"
