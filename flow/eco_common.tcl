@@ -1,14 +1,16 @@
 # Shared ECO procedures
 
-# Time the routed design with extracted parasitics
-# The extraction is written to SPEF and read back for every corner,
+# Extract the routed design into a SPEF file
+# Sessions time the extraction from its SPEF, read for every corner,
 # because timing read straight from the extractor disagrees with sign-off.
+# The extraction runs in a session that times nothing: on run 21's detailed
+# route, timing after extract_parasitics in the same session stopped with
+# ORD-2018 while the SDC's reference pins were timed.
 set ::clock_tree_built 1
 define_process_corner -ext_model_index 0 X
-proc read_extracted {name} {
+proc write_extracted {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
 }
 
 # Read the constraints on the timed clock tree

@@ -14,21 +14,6 @@ if {$round == 0} {
   set name 5_4_round${round}
 }
 source [file join [file dirname [info script]] eco_common.tcl]
-source [file join [file dirname [info script]] eco_clock.tcl]
-file delete -force $::env(RESULTS_DIR)/${name}.state
-
-# Extract and time the database
-read_extracted $name
-read_constraints
-report_state "eco round $round: extracted"
-
-# Write the state
-# The state reads "met" when setup and hold are met on the extraction and no
-# pin breaks its slew or capacitance limit, and "repair" otherwise.
-set met [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && [rule_misses] == 0}]
-set state [expr {$met ? "met" : "repair"}]
-set out [open $::env(RESULTS_DIR)/${name}.state w]
-puts $out $state
-close $out
-puts "eco round $round: $state"
-eco_clock_spread {core_clk bus_clk}
+file delete -force $::env(RESULTS_DIR)/${name}.spef
+write_extracted $name
+puts "eco round $round: extracted to ${name}.spef"

@@ -34,7 +34,7 @@ FLOW_PLACE_INPUTS = $(FLOW_ROOT)/flow/scan.tcl $(FLOW_ROOT)/flow/place_repair_pr
 FLOW_CTS_INPUTS = $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_split.tcl $(FLOW_ROOT)/flow/cts_tree.tcl $(FLOW_ROOT)/flow/cts_post.tcl $(FLOW_ROOT)/flow/scan_restitch.tcl
 FLOW_GRT_INPUTS = $(FLOW_ROOT)/flow/route.mk $(FLOW_ROOT)/flow/grt_pre.tcl $(FLOW_ROOT)/flow/wire_rc.tcl $(FLOW_ROOT)/flow/global_route.tcl $(FLOW_ROOT)/flow/grt_clock.tcl
 FLOW_ECO_INPUTS = $(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/eco_clock.tcl $(FLOW_ROOT)/flow/wire_rc.tcl
-FLOW_ROUNDS_INPUTS = $(FLOW_ROOT)/mk/flow.mk $(FLOW_ROOT)/flow/eco_rounds.tcl $(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/eco_clock.tcl $(FLOW_ROOT)/flow/wire_rc.tcl
+FLOW_ROUNDS_INPUTS = $(FLOW_ROOT)/mk/flow.mk $(FLOW_ROOT)/flow/eco_rounds.tcl $(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/eco_state.tcl $(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/eco_clock.tcl $(FLOW_ROOT)/flow/wire_rc.tcl
 FLOW_FINISH_INPUTS = $(FLOW_ROOT)/flow/final_pre.tcl
 FLOW_GDS_INPUTS = $(FLOW_ROOT)/scripts/def_split_wire_ends.py
 
@@ -145,18 +145,18 @@ $(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_STAMPS)/eco.md5 $(FLOW_RESULTS)/5_2_drt.odb
 	@echo "flow: eco"
 	rm -f $@ $(FLOW_RESULTS)/5_3_eco_before.*
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract ECO_ROUND=0
-	@test -f $(FLOW_RESULTS)/5_3_eco_before.state
+	@test -f $(FLOW_RESULTS)/5_3_eco_before.spef
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
 	@test -f $@
 
 eco: $(FLOW_RESULTS)/5_3_eco.odb
 
 # Repair rounds on the extracted ECO result
-# Each round extracts the routed database in one session and, unless setup,
-# hold and the slew and capacitance limits are met, repairs and routes the
-# changed nets in another (flow/eco_extract.tcl, flow/eco_rounds.tcl). The
-# last extraction only reports. A round that cannot tell its state stops
-# the stage.
+# Each round extracts the routed database in one session, times it in a
+# second and, unless setup, hold and the slew and capacitance limits are
+# met, repairs and routes the changed nets in a third (flow/eco_extract.tcl,
+# flow/eco_state.tcl, flow/eco_rounds.tcl). The last extraction only
+# reports. A round that cannot tell its state stops the stage.
 FLOW_ECO_ROUNDS = 2
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_STAMPS)/rounds.md5 $(FLOW_RESULTS)/5_3_eco.odb
 	@echo "flow: eco rounds"
@@ -164,6 +164,7 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_STAMPS)/rounds.md5 $(FLOW_RESULTS)/5_3_eco
 	cp $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_RESULTS)/5_4_eco_round.odb
 	@for round in $$(seq 1 $$(($(FLOW_ECO_ROUNDS) + 1))); do \
 	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_round$${round}_extract ECO_ROUND=$$round; \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_state.tcl RUN_LOG_NAME_STEM=5_4_eco_round$${round}_state ECO_ROUND=$$round; \
 	  state=$$(cat $(FLOW_RESULTS)/5_4_round$$round.state 2>/dev/null); \
 	  echo "flow: eco round $$round: $${state:-no state}"; \
 	  case "$$state" in met) break ;; repair) ;; *) exit 1 ;; esac; \
