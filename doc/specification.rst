@@ -632,13 +632,21 @@ Chain    Clock     Flip-flops        Pins
 No chain mixes clocks, so none needs a lockup latch, and no chain ends on
 the first stage of a synchronizer. Scan shift runs at 100 MHz.
 
-The chains are stitched after global placement. The die is cut into tiles
-of 30 um, the tiles are visited in a serpentine, and inside a tile the
-flip-flops of one clock gate follow each other. A scan path from one gated
-subtree to another sees the whole skew between them at hold, and on the
-bit-sliced buffers a plain serpentine changed gate at most steps. On the
-placement of run 04 the tiles cut such steps from 6,984 to 614, for twice
-the scan wire (24.8 to 49.9 mm).
+The chains are first stitched after global placement, so that placement
+sees them: the die is cut into tiles of 30 um, the tiles are visited in a
+serpentine, and inside a tile the flip-flops of one clock gate follow each
+other. The clock-tree stage then splits the wide gates into local copies,
+and after its balancing the chains are stitched again along the clock
+tree: by first-level branch of the ``core_clk`` top tree, by leaf, by
+gate copy and by place, with each step to the nearest group and the seven
+``core_clk`` chains cut within 2 flip-flops of each other. A scan step
+between two flip-flops of one gate copy shares the whole clock path above
+the copy, so CRPR removes its OCV and it meets hold by about 17 ps at FF
+with no buffer; each level of the tree that a step climbs costs it about
+4 to 15 ps of skew and OCV. On run 20's clock-tree database the second
+stitch kept 8,452 of the 9,356 ``core_clk`` steps within one gate copy
+(6,457 before) and 3 across first-level branches (155 before), with 35.3
+mm of scan wire instead of 53.0 mm (run 21's record).
 
 Clock trees
 -----------
@@ -667,17 +675,24 @@ for ``bus_clk`` only:
   without a gate, and the 25 macro clock pins.
 - Macro pins on the same tree. A BUFx4 beside each macro clock pin keeps
   the pin's load off the leaf, and more are added beside the pin until it
-  arrives within 15 ps of the latest gated group, and after the balancing
+  arrives within 15 ps of the median gated group, and after the balancing
   within 15 ps of the registers' mean, so the macros see the register
   tree's latency.
-- Balancing. The script measures the mean clock arrival of each gate's
-  registers and puts BUFx2 delay buffers before the early gates, a number
-  sized by the step measured on each group, in three passes that add
-  buffers to groups still early and take them off groups that overshot,
-  toward a target fixed at the latest group's mean before balancing. The
-  buffers are legalized before each measurement, because a chain stacked
-  on its gate measures up to 80 ps early. The registers without a gate,
-  such as the reset synchronizers, are groups of one.
+- Balancing. The top tree reaches its 904 gate copies over about 44 ps
+  at SS, because its nets differ in length (the root's net runs 45 um to
+  one first-level buffer and up to 141 um to the others), and a copy adds
+  26 to 42 ps below its clock pin by its register count. The script first
+  aligns the 64 leaves: it measures the earliest and latest gated group
+  under each leaf and puts BUFx2 delay buffers before the leaf buffer
+  until the midpoint reaches that of the latest leaf, so that one buffer
+  serves every gate of the leaf. It then delays only the groups more than
+  10 ps before the registers' mean, each by the step measured on it, in
+  three passes that add buffers to groups still early and take them off
+  groups that overshot. The buffers are legalized before each
+  measurement, because a chain stacked on its gate measures up to 80 ps
+  early. The registers without a gate, such as the reset synchronizers,
+  are groups of one. Delaying every group to the latest one, as up to run
+  20, took 2,057 delay buffers.
 
 The tree builder builds ``bus_clk`` from its port and the trees under the
 ``bus_clk`` gates; its own delay buffers are taken out, and the
@@ -958,12 +973,24 @@ from the extraction. Timed without wires, as up to run 12, the ECO's hold
 repair saw its buffers as too fast and added 1,342 of them, and its own
 view of setup was 106 ps kinder than the routed result; with the
 estimates (run 13) it added 169 and the gap was 62 ps, while hold lost 19
-ps in the route. The ECO therefore repairs to margins of 60 ps of setup
-and 20 ps of hold. It repairs slew with 20% to spare: the repair sizes a
+ps in the route. The ECO then repaired to margins of 60 ps of setup and
+20 ps of hold. Run 20's ECO, with the estimates and the clock edits
+before the repair, differed from its routed result by 1.2 ps of hold and
+11.0 ps of setup (the routed result the better), while the 20 ps margin
+put hold buffers on 4,072 scan steps within one gate copy that met hold
+by 10.9 ps or more. The ECO now repairs to 15 ps of setup and 5 ps of
+hold, the rounds' margin, and the rounds repair what the reroute
+leaves. It repairs slew with 20% to spare: the repair sizes a
 net's buffers from a Steiner estimate of its wire, which reads well under
 the routed net across the central channel, and on run 15's routed
 database it left 26 of 130 pins over the 320 ps limit in its own view
 without a margin and 7 with 20%.
+
+The ECO takes its first extraction from a session of its own, like the
+rounds, so that the nets it leaves unchanged keep their wires and the
+router's patches. When its edits change at most a tenth of the nets, only
+those are routed again; otherwise every signal wire is taken off and
+routed along the kept guides, which took 47 minutes in run 20.
 
 Repair rounds follow the ECO. Each times every net from an extraction of
 the routed database, repairs slew with the same 20% and hold to 5 ps of
@@ -972,7 +999,10 @@ over its slew limit, and routes only the nets of the cells that it adds or
 resizes, among the wires that the other nets keep. The extraction runs in
 a session of its own, because the extractor drops the router's patches
 from the database in memory, and a detailed route after it met millions
-of violations against the kept wires. In run 17 one round added 59 cells
+of violations against the kept wires. The extraction is timed from its
+SPEF in yet another session, because on run 21's detailed route timing in
+the session that had extracted stopped with an error of the tool
+(ORD-2018). In run 17 one round added 59 cells
 and routed 106 nets, and the next extraction read setup and hold within
 0.1 ps of the round's own view.
 
