@@ -1,7 +1,7 @@
 # Routed database ECO
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_drt.odb 5_1_grt.sdc
+load_design 5_2_drt.odb 3_place.sdc
 set block [ord::get_db_block]
 
 # Time the routed database on its extraction
@@ -15,8 +15,6 @@ puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew or capacitance m
   [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $misses]
 
 set masters [placed_masters $block]
-set every_master [all_masters $block]
-set pins_before [net_pins $block]
 set cells_before [llength [$block getInsts]]
 
 # Start an incremental global route from the route stage's guides
@@ -82,34 +80,20 @@ global_connect
 
 # Route again along the kept guides
 # The incremental global route gives new guides only to the nets that the
-# edits changed, which costs far less setup than a fresh global route.
-# When the edits change few nets, only their wires are taken off, as in the
-# repair rounds, and the other nets keep their wires and patches, since the
-# extraction ran in a session of its own. Otherwise all signal wires are
-# taken off, because the router fails when it has to keep the wires of
-# most nets round thousands of changed ones.
+# edits changed, which costs far less setup than a fresh global route. All
+# signal wires are taken off, because the router fails when it has to keep
+# the unchanged nets' wires round hundreds of changed ones (DRT-1231, a
+# scan-enable pin left with no access point).
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set edited [edited_nets $block $pins_before $every_master]
-set signal_nets [dict size $pins_before]
-if {[llength $edited] <= $signal_nets / 10} {
-  set cleared_nets $edited
-} else {
-  set cleared_nets {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      lappend cleared_nets $net
-    }
-  }
-}
 set cleared 0
-foreach net $cleared_nets {
-  if {[$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
 }
-puts "eco: [llength $edited] of $signal_nets nets changed, wires of $cleared nets taken off, guides kept"
+puts "eco: wires of $cleared nets taken off, guides kept"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
   -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 

@@ -3,9 +3,12 @@
 # Extract the routed design into a SPEF file
 # Sessions time the extraction from its SPEF, read for every corner,
 # because timing read straight from the extractor disagrees with sign-off.
-# The extraction runs in a session that times nothing: on run 21's detailed
-# route, timing after extract_parasitics in the same session stopped with
-# ORD-2018 while the SDC's reference pins were timed.
+# The extraction runs in a session that times nothing, on 4 threads, and
+# every ECO session loads the placement SDC, which sets no port delay
+# against a reference pin before read_constraints replaces it. On run 21's
+# detailed route, an 8-thread session that had loaded the route stage's SDC
+# and extracted stopped with ORD-2018 on a reference pin while timing; the
+# same steps on 1 to 4 threads did not.
 set ::clock_tree_built 1
 define_process_corner -ext_model_index 0 X
 proc write_extracted {name} {
@@ -99,43 +102,6 @@ proc changed_nets {block masters} {
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set nets [$net getName] $net
       }
-    }
-  }
-  return [dict values $nets]
-}
-
-# Record each signal net's pins by instance and pin name
-proc net_pins {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
-# Find the nets whose pins changed since net_pins, with those of changed cells
-# A clock edit that takes a buffer out moves its loads to the buffer's input
-# net, whose driver is unchanged.
-proc edited_nets {block pins masters} {
-  set nets {}
-  foreach net [changed_nets $block $masters] {
-    dict set nets [$net getName] $net
-  }
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {[dict exists $nets $name]} continue
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    if {![dict exists $pins $name] || [dict get $pins $name] ne [lsort $names]} {
-      dict set nets $name $net
     }
   }
   return [dict values $nets]

@@ -7,10 +7,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set round $::env(ECO_ROUND)
 if {$round == 0} {
-  load_design 5_2_drt.odb 5_1_grt.sdc
+  load_design 5_2_drt.odb 3_place.sdc
   set name 5_3_eco_before
 } else {
-  load_design 5_4_eco_round.odb 5_1_grt.sdc
+  load_design 5_4_eco_round.odb 3_place.sdc
   set name 5_4_round${round}
 }
 source [file join [file dirname [info script]] eco_common.tcl]

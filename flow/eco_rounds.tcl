@@ -1,7 +1,7 @@
 # ECO repair round
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_round.odb 5_1_grt.sdc
+load_design 5_4_eco_round.odb 3_place.sdc
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] wire_rc.tcl]

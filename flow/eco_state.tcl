@@ -3,7 +3,7 @@
 # Time a round's database on its extraction
 source $::env(SCRIPTS_DIR)/load.tcl
 set round $::env(ECO_ROUND)
-load_design 5_4_eco_round.odb 5_1_grt.sdc
+load_design 5_4_eco_round.odb 3_place.sdc
 source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] eco_clock.tcl]
 file delete -force $::env(RESULTS_DIR)/5_4_round${round}.state

@@ -144,7 +144,7 @@ route: $(FLOW_RESULTS)/5_2_drt.odb
 $(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_STAMPS)/eco.md5 $(FLOW_RESULTS)/5_2_drt.odb
 	@echo "flow: eco"
 	rm -f $@ $(FLOW_RESULTS)/5_3_eco_before.*
-	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract ECO_ROUND=0
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract ECO_ROUND=0 NUM_CORES=4
 	@test -f $(FLOW_RESULTS)/5_3_eco_before.spef
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
 	@test -f $@
@@ -163,8 +163,8 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_STAMPS)/rounds.md5 $(FLOW_RESULTS)/5_3_eco
 	rm -f $@ $(FLOW_RESULTS)/5_4_round*
 	cp $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_RESULTS)/5_4_eco_round.odb
 	@for round in $$(seq 1 $$(($(FLOW_ECO_ROUNDS) + 1))); do \
-	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_round$${round}_extract ECO_ROUND=$$round; \
-	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_state.tcl RUN_LOG_NAME_STEM=5_4_eco_round$${round}_state ECO_ROUND=$$round; \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_round$${round}_extract ECO_ROUND=$$round NUM_CORES=4; \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_state.tcl RUN_LOG_NAME_STEM=5_4_eco_round$${round}_state ECO_ROUND=$$round NUM_CORES=4; \
 	  state=$$(cat $(FLOW_RESULTS)/5_4_round$$round.state 2>/dev/null); \
 	  echo "flow: eco round $$round: $${state:-no state}"; \
 	  case "$$state" in met) break ;; repair) ;; *) exit 1 ;; esac; \
