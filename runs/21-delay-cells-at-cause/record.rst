@@ -1,0 +1,161 @@
+Delay cells at their cause
+==========================
+
+Run 20's final layout held 62,187 standard cells, of which 11,768 were
+hold buffers and 1,898 clock delay buffers (1,820 from the clock-tree
+stage, 78 from the ECO). This record first measures where those cells
+came from, on run 20's own databases, and then takes the fixes through a
+clean ``make signoff`` (run 21). Every figure rests on the typical-only
+SRAM views and is an estimate.
+
+Where the hold buffers came from
+--------------------------------
+
+``make hold-buffers`` traces each chain of hold buffers in a final
+netlist from its driver to its first other load. On run 20's netlist:
+
+======================================  ======  =======
+Chain                                   Chains  Buffers
+======================================  ======  =======
+flip-flop QN to the next SI (scan)       7,670    8,086
+flip-flop QN to SI and to logic            507      868
+input port to its input buffer             960    1,873
+logic to flip-flop D                       633      643
+flip-flop to logic                          88      104
+other (89 of them logic to a macro)        191      194
+all                                     10,049   11,768
+======================================  ======  =======
+
+``make hold-classes`` sorts every hold endpoint under the ECO's margin by
+path class and clock relation, on the database that the ECO repaired
+(run 20's detailed route with the ECO's first extraction, one corner a
+session, constraints read as the ECO reads them). Relations name the
+last clock cell that launch and capture share: one gate copy, one
+top-tree leaf (``clktree_L2_*``), one second-level buffer, one
+first-level buffer, or the root. OCV is 5% of the launch and of the
+capture clock path below that point; CRPR is the credit in the tool's
+own path report. All slacks are in ps and bind at FF unless noted.
+
+====================  ======================  =========  =====  =========  =======  ========  =========
+Class                 Relation                Endpoints  Worst     Median  Below 0       OCV       CRPR
+====================  ======================  =========  =====  =========  =======  ========  =========
+scan link             one gate copy               4,072   10.9       17.6        0       0.1       32.2
+scan link             one leaf                      802   -3.7       12.6        1       4.1       25.8
+scan link             one second level              693  -15.9       12.1        9       6.0       22.9
+scan link             one first level               663   -4.3       11.8        5       8.6       18.6
+scan link             across the root               102   -9.2       10.9       17      14.5       11.5
+scan link             bus_clk, one gate copy        773   12.2       16.0        0       0.0       23.1
+scan link             bus_clk, other                199    4.7   9.5-10.6        0  5.3-10.2   9.3-15.9
+register to register  core_clk                       72   -6.5  14.3-16.0        4  4.1-14.8  11.5-26.3
+register to register  bus_clk                       194   11.8  15.4-17.5        0   5.3-7.8  12.2-15.8
+input port            (9 bind at SS)              2,459  -44.7        8.2      463      14.2          0
+macro pin                                           398   -1.9       12.0        2       8.3       20.2
+====================  ======================  =========  =====  =========  =======  ========  =========
+
+Of the 10,427 endpoints under 20 ps, only 501 failed hold. The rest met
+it and were repaired because the ECO worked to a margin of 20 ps, which
+had been sized from run 13, where routing took 19 ps of hold; in run 20
+the ECO's own view and the routed result differed by 1.2 ps of hold.
+Over all 10,413 scan links, 6,457 joined two flip-flops of one gate copy
+and carried 4,806 hold buffers in the final netlist, none of them needed
+for hold.
+
+A link between neighbours of one gate copy at FF: clock to QN of SDFH
+is 31.9 ps and the wire 0.2 ps, against a timed SI hold time of 6.5 ps
+and the 8 ps hold uncertainty. Both clock pins hang on the same gate
+output, so CRPR takes back the whole early and late gap above it (32.2
+ps) and the unshared wires leave 0.1 ps of skew and 0.1 ps of OCV. The
+median slack is +17.6 ps, under the 20 ps margin, and the smallest fix
+the repair has is a whole BUFx2 of 12 to 19 ps. Each step away from the
+shared gate costs slack: 3.2 ps of skew and 4.1 ps of OCV under one leaf,
+and 8.2 ps and 14.5 ps across the root. At SS no such link was under 20
+ps, because clock to QN is about 66 ps there.
+
+The stitch had ordered the chains after placement by 30 um tile and by
+clock gate, before the clock-tree stage split the 110 wide gates into
+817 copies by place. So only 6,457 of the links stayed within one copy,
+and 155 crossed between first-level branches.
+
+An input port's hold budget at FF (``req_data[19]`` to a request-window
+register, a median path): the outside launch is the reference register's
+early clock arrival, 217.6 ps, with an input delay of 0. The data then
+takes 4.5 ps to the port, 30.4 ps through the input buffer and 0.6 ps of
+wire. The capture clock arrives late at 252.6 ps (8.9 ps of skew to the
+reference register, 14.5 ps of OCV below their common point and 11.5 ps
+of late derate on the shared trunk, which gets no credit because the
+launch is a port), and with the 8 ps uncertainty and 4.8 ps of hold time
+the data needs about 48 ps to meet hold with no margin and 68 ps with
+the ECO's 20 ps. The port and buffer give 35 ps, so each input took one
+or two BUFx2.
+
+CRPR is on in every session that repairs hold: placement's and the
+clock-tree stage's repair, the ECO and the repair rounds run on the
+tool's defaults (``sta::crpr_enabled`` 1, mode ``same_pin``, on-chip
+variation), which nothing in the flow or the platform changes, and the
+flow's own reports show the credit (``4_cts_final.rpt``: -13.81 ps;
+``6_finish.rpt``: -18.16 ps). Signoff's timing script sets on-chip
+variation and leaves CRPR at its default, and its FF hold report prints
+the line::
+
+    -0.0122  0.1901  clock reconvergence pessimism
+
+Where the clock delay buffers came from
+---------------------------------------
+
+On run 20's clock-tree database, with the 1,847 delay buffers that the
+stage left taken out again (a scratch session, SS, placement estimates
+with clock wires on M5), the top tree reached its levels as follows:
+
+============  =======  ============  ============  =========
+Level         Buffers  Input (ps)    Output (ps)   Net (um)
+============  =======  ============  ============  =========
+trunk               3  6.3-101.8     32.7-143.9    88-293
+first level         4  165.2-182.9   207.9-231.2   98-125
+second level       16  217.6-243.8   252.7-281.8   33-86
+leaves             64  256.9-290.0   294.8-331.4   15-90
+gate copies       904  297.6-341.1
+============  =======  ============  ============  =========
+
+The 44 ps at the gates come from wire, not from the number of stages:
+the root's net runs 45 um to the central first-level buffer and 113 to
+141 um to the other three, which arrive 18 ps later; the second-level
+and leaf nets differ again by their length. Below the gate, its
+insertion grows with its register count, from 26.2 ps for copies of up
+to 3 registers to 41.5 ps for 20 to 23. So the groups' means spread from
+316.8 to 381.9 ps, and the balancing, which delayed every group to the
+latest one, put 1,775 BUFx2 before 897 ``core_clk`` gates (and 72 on
+``bus_clk``), about two a gate. Under one leaf the gates' clock pins lay
+within 3.2 ps of each other (median; 11.3 ps at most).
+
+Mean insertion by two measures
+------------------------------
+
+``make clock-report`` read 382.5 ps of mean ``core_clk`` insertion at SS
+on run 20's final layout where signoff read a mean arrival of 356.6 ps.
+Signoff counts each register midway between its early and its late
+arrival, and the script counted the late arrival alone: 18.2 ps of that
+is the late derate, and 8.0 ps the upper end of the Liberty pins'
+capacitance ranges, which the late path uses. The script now counts as
+signoff does (commit ``0b69e4b``) and reads 356.6, 278.7 and 233.5 ps at
+SS, TT and FF on run 20's layout, equal to signoff's, and 34.7 ps of
+global skew at SS.
+
+Fixes
+-----
+
+- The scan chains are stitched again after the clock-tree stage's
+  balancing (``flow/scan_restitch.tcl``), by top-tree branch, leaf, gate
+  copy and place, with the seven ``core_clk`` chains cut within 2
+  flip-flops of each other. On run 20's clock-tree database it keeps
+  8,452 of the 9,356 ``core_clk`` links within one gate copy (was 6,457)
+  and leaves 3 across the root (was 155), for 35.3 mm of scan wire
+  instead of 53.0 mm.
+- The ECO repairs to 5 ps of hold and 15 ps of setup (was 20 and 60).
+- The clock-tree stage aligns the top tree's 64 leaves first, with
+  delay buffers before a leaf that serve all of its gates, and then
+  delays only the groups that lie more than 10 ps before the registers'
+  mean. On run 20's placement this put 74 buffers before leaves and
+  about 290 before gates, instead of 2,057.
+- The ECO takes its first extraction from a session of its own, and
+  every extraction is timed in a further session on 4 threads with the
+  placement SDC loaded first (see What failed).
