@@ -57,15 +57,27 @@ proc slew_violators {} {
   return [lsort -unique $pins]
 }
 
+# Give a pin's place in um
+proc pin_place {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
 # Size up the driver of each pin that design repair left over its slew limit
 # Design repair sizes a net from the Steiner estimate of its wire, and so
-# misses a net whose route detours. Returns the number of cells sized.
+# misses a net whose route detours. A driver that is already large keeps
+# its size, and a new buffer at the centre of the slow pins takes them and
+# the net's other loads within 20 um of that centre, so that the long
+# route ends on one input. Returns the number of cells sized or added.
 proc mend_slew {round cell} {
   set sized 0
+  set slow {}
   foreach name [slew_violators] {
     set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
     set driver ""
-    foreach net_pin [get_pins -of_objects [get_nets -of_objects $pin]] {
+    foreach net_pin [get_pins -of_objects $net] {
       if {[get_property $net_pin direction] eq "output"} {
         set driver [get_cells -of_objects $net_pin]
       }
@@ -75,13 +87,41 @@ proc mend_slew {round cell} {
       continue
     }
     set master [get_property $driver ref_name]
-    if {![regexp {^BUFx[2-5]f?_} $master]} {
+    if {[regexp {^BUFx[2-5]f?_} $master]} {
+      replace_cell $driver $cell
+      puts "eco round $round: [get_full_name $driver] from $master to $cell for $name"
+      incr sized
+    } elseif {[get_property $pin direction] eq "input"} {
+      dict lappend slow [get_full_name $net] $pin
+    } else {
       puts "eco round $round: $name, over its slew limit, is driven by $master and left"
-      continue
     }
-    replace_cell $driver $cell
-    puts "eco round $round: [get_full_name $driver] from $master to $cell for $name"
+  }
+
+  # Split the nets whose drivers keep their size
+  dict for {net_name pins} $slow {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      lassign [pin_place $pin] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / [llength $pins]}]
+    set centre_y [expr {$sum_y / [llength $pins]}]
+    set loads {}
+    foreach net_pin [get_pins -of_objects [get_nets $net_name]] {
+      if {[get_property $net_pin direction] ne "input"} continue
+      lassign [pin_place $net_pin] x y
+      if {$net_pin in $pins || abs($x - $centre_x) + abs($y - $centre_y) <= 20.0} {
+        lappend loads $net_pin
+      }
+    }
     incr sized
+    insert_buffer -buffer_cell $cell -load_pins $loads -location [list $centre_x $centre_y] \
+      -buffer_name eco_round${round}_slew_$sized -net_name eco_round${round}_slew_net_$sized
+    puts [format "eco round %d: %s split, %d slow pins and %d loads in all moved to a %s at (%.1f, %.1f)" \
+      $round $net_name [llength $pins] [llength $loads] $cell $centre_x $centre_y]
   }
   return $sized
 }
