@@ -995,7 +995,9 @@ routed along the kept guides, which took 47 minutes in run 20.
 Repair rounds follow the ECO. Each times every net from an extraction of
 the routed database, repairs slew with the same 20% and hold to 5 ps of
 margin, sizes up the buffer before a pin that the design repair leaves
-over its slew limit, and routes only the nets of the cells that it adds or
+over its slew limit or, where that buffer is already large, moves the
+slow pins and their neighbours within 20 um to a new BUFx6f at their
+centre, and routes only the nets of the cells that it adds or
 resizes, among the wires that the other nets keep. The extraction runs in
 a session of its own, because the extractor drops the router's patches
 from the database in memory, and a detailed route after it met millions
