@@ -674,10 +674,12 @@ for ``bus_clk`` only:
   BUFx12f leaves). Its sinks are the gates' clock pins, the two registers
   without a gate, and the 25 macro clock pins.
 - Macro pins on the same tree. A BUFx4 beside each macro clock pin keeps
-  the pin's load off the leaf, and more are added beside the pin until it
-  arrives within 15 ps of the median gated group, and after the balancing
-  within 15 ps of the registers' mean, so the macros see the register
-  tree's latency.
+  the pin's load off the leaf, and after the balancing more are added
+  beside the pin until it arrives within 15 ps of the registers' mean, so
+  the macros see the register tree's latency. The top-up waits for the
+  balancing because the leaf delay buffers move the macro pins on their
+  leaves too: in run 21, with the pins aimed before the leaves were
+  aligned, they arrived up to 62 ps after the registers' mean.
 - Balancing. The top tree reaches its 904 gate copies over about 44 ps
   at SS, because its nets differ in length (the root's net runs 45 um to
   one first-level buffer and up to 141 um to the others), and a copy adds
@@ -705,10 +707,12 @@ registers and macro pins within 39.1 ps at a mean of 380.8 ps at SS,
 against 88.2 ps and 512.5 ps for the tree of run 17 (run 18's record);
 after detailed routing and extraction, before the ECO, it read 64.5 ps at
 a mean of 389.5 ps. With the top tree left unsplit on the global routes
-and the ECO's 20 ps band (below), run 20's final layout reads 36.4 ps at a
-mean of 382.5 ps at SS (``make clock-report`` on sign-off's extraction;
-signoff's own mean arrival is 356.6 ps), 30.4 ps at TT and 30.8 ps at FF,
-and the ECO put in 78 delay buffers and took 27 out.
+and the ECO's 20 ps band (below), run 20's final layout reads 34.7 ps at a
+mean of 356.6 ps at SS (``make clock-report`` on sign-off's extraction,
+equal to signoff's mean arrival), 28.1 ps at TT and 28.6 ps at FF, and the
+ECO put in 78 delay buffers and took 27 out. Run 21, with the leaves
+aligned, reads a mean of 339.5 ps and 44.9 ps over its registers at SS,
+and its ECO put in 139 delay buffers and took 11 out.
 
 The global router keeps a clock net on the clock layers (M4 to M7) only
 when the net drives no register, and routes any other clock net as a leaf

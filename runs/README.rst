@@ -217,3 +217,13 @@ run 19, the release run of release 1.0, wrote again unchanged.
      - 0 router violations after the round's route; signoff routing, DRC and LVS pass
      - 62,187 standard cells without taps and fill (``check_floorplan``)
      - 8,795.7 at sign-off
+   * - `21-delay-cells-at-cause <21-delay-cells-at-cause/record.rst>`_
+     - ``7834d9e`` (to the detailed route), ``3ebc52a`` (ECO on)
+     - ``make signoff`` from a clean clone into an empty build folder, restarted at the ECO in the same folder after two fixes of the ECO stage: SIGNOFF FAIL on ``electrical`` (10 scan-enable pins at up to 328 ps of slew) and ``rebuilt`` (run 20's views); every own check passed
+     - +79.0 ps at global route; +52.8 ps extracted before the ECO; +51.0 ps (SS), +180.2 ps (TT), +236.8 ps (FF) at sign-off
+     - included in the sign-off figure
+     - -11.2 ps at global route; -49.2 ps before the ECO; +9.6 ps (SS), +9.1 ps (TT), +3.6 ps (FF) at sign-off, the same in shift
+     - 0 after the first global route
+     - 0 router violations; signoff routing, DRC and LVS pass
+     - 51,524 standard cells without taps and fill, 2,628 of them hold buffers
+     - 7,998.8 at sign-off

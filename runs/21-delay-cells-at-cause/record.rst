@@ -159,3 +159,206 @@ Fixes
 - The ECO takes its first extraction from a session of its own, and
   every extraction is timed in a further session on 4 threads with the
   placement SDC loaded first (see What failed).
+
+Run 21
+------
+
+A clean clone of commit ``7834d9e`` with an empty build folder ran
+``make signoff SIGNOFF_ARGS="-j 12 --record"`` on 8 threads. Synthesis,
+floorplan and placement reproduced run 20's byte for byte; the clock-tree stage, the
+global route and the detailed route ran with the fixes. The ECO's first
+extraction session then stopped (see What failed); commits ``554de26``
+and ``3ebc52a`` changed the ECO stage's scripts, and ``make signoff`` at
+``3ebc52a`` in the same folder took the run on from the ECO, every
+earlier stage being up to date by its content stamps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup
+     - Hold
+     - ``core_clk`` registers from their mean (late arrivals)
+     - Other
+   * - clock-tree stage, placement estimates
+     - repaired
+     - repaired to 5 ps
+     - 356.4 to 400.6 ps, mean 379.0 ps (run 20: 361.2 to 399.2, mean
+       380.8)
+     - 74 delay buffers before leaves, 289 before gates and registers of
+       both clocks (run 20: 2,057); 2,067 hold buffers for 2,301
+       endpoints (run 20: 1,878 for 2,261); scan links re-stitched as
+       on run 20's database (8,452 of 9,356 within one gate copy)
+   * - global route, after repairs
+     - +79.0 ps
+     - -11.2 ps
+     -
+     - 0 overflow (run 20: 2 edges)
+   * - detailed route, extracted (ECO's first view)
+     - +52.8 ps
+     - -49.2 ps
+     - -30.9 to +38.6 ps, mean 362.7 ps (run 20: -24.4 to +36.9, mean
+       382.8)
+     - 73 slew or capacitance misses; 0 router violations (40 min,
+       31.5 GB)
+   * - ECO, own view after its edits
+     - +52.8 ps
+     - +5.0 ps
+     - expected -13.5 to +23.5 ps
+     - 139 clock delay buffers put in, 11 taken off; 383 hold buffers
+       for 713 endpoints under 5 ps (run 20: about 9,800 for 11,273
+       under 20 ps); 714 cells added in all (run 20: 10,117); reroute of
+       53,761 nets along the kept guides (47 min, 33.1 GB)
+   * - repair round 1, extracted
+     - +49.7 ps
+     - -13.9 ps
+     - -21.8 to +27.2 ps, mean 365.2 ps
+     - 10 slew misses; 13 repair and 101 hold buffers, 255 nets routed
+       (23 min, 33.3 GB)
+   * - repair round 2, extracted
+     - +50.9 ps
+     - +2.0 ps
+     - -21.9 to +27.0 ps, mean 365.3 ps
+     - the same 10 slew misses; 5 hold buffers and 1 repair buffer, 12
+       nets routed
+
+The 10 slew misses sit on one net of the ECO's own repair: a BUFx16f
+(``wire22216``) that drives the scan-enable pins of 37 clock-gate copies
+of the fill link's slots over about 70 by 24 um. Its output slew is
+16.8 ps, but the routed net adds 107 ps of wire delay to the farthest
+pins, which see up to 328.2 ps of slew at SS against the 320 ps limit.
+The rounds' design repair found only 3 of them in its own view, and
+their own fix, a larger size for a BUFx2 to BUFx5 driver, does not apply
+to a BUFx16f.
+
+.. image:: routing.png
+   :width: 360
+   :alt: Routing of the slice in run 21
+
+.. image:: clocks.png
+   :width: 360
+   :alt: Clock nets of the slice in run 21
+
+Sign-off
+--------
+
+The flow step took 7,170 s from the ECO on (the earlier stages had run
+before the restart). ``make signoff`` then ended with one failed step:
+``signoff run -j 12 --record`` read SIGNOFF FAIL on ``electrical`` and
+``rebuilt``, with 27 groups passed and frozen, antenna, levels, faults and
+record not applicable. ``rebuilt`` failed because ``views/`` still holds
+run 20's views; ``electrical`` failed on the 10 scan-enable pins above
+(328.1 ps of slew at SS, 326.6 ps at TT on 6 pins, 334.3 ps at FF on 11,
+against 320 ps). The own checks passed: scan shift through all 8 chains
+on the final netlist (125 s), the four-state reset check, no 256x256
+macro, and the floorplan, scan, layer and SLVT check on the final
+database. The ``runs/signoff.csv`` that ``--record`` wrote in the run's
+checkout was not committed, because the run is not signed off; the
+committed one stays run 20's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 21
+     - Run 20
+     - Release 1.0
+   * - standard cells (final netlist)
+     - 51,524
+     - 62,187
+     - 65,470
+   * - hold buffers
+     - 2,628
+     - 11,768
+     - 13,396
+   * - clock delay buffers: clock-tree stage (gate, leaf), ECO
+     - 280 + 72, 139
+     - 1,820, 78
+     - 883, 444
+   * - cell area
+     - 7,998.8 um2
+     - 8,795.7 um2
+     - 9,065.5 um2
+   * - standard-cell power on the workload at TT (signoff's power less the macros')
+     - 17.7 mW (clock 5.7)
+     - 20.1 mW (clock 7.4)
+     - 18.5 mW (clock 5.9)
+   * - setup, func, SS / TT / FF
+     - +51.0 / +180.2 / +236.8 ps
+     - +68.8 / +180.5 / +239.6 ps
+     - +75.2 / +186.3 / +245.6 ps
+   * - hold, func and shift, SS / TT / FF
+     - +9.6 / +9.1 / +3.6 ps
+     - +10.1 / +11.7 / +5.1 ps
+     - +8.2 / +5.8 / +4.5 ps
+   * - ``core_clk`` mean arrival at SS (signoff and ``make clock-report``)
+     - 339.5 ps
+     - 356.6 ps
+     - 469.0 ps
+   * - ``core_clk`` skew at SS: registers (signoff); with the 25 macro pins (``make clock-report``)
+     - 44.9 ps; 82.2 ps
+     - 34.7 ps; 36.4 ps (late arrivals)
+     - 77.5 ps with the macro pins
+   * - ``core_clk`` port registers from the mean, SS (limit 55.5 ps)
+     - 25.0 ps
+     - 19.7 ps
+     - 32.3 ps
+   * - clock-pin slew at TT (limit 60 ps)
+     - 44.5 ps
+     - 46.1 ps
+     - 49.4 ps
+   * - data slew over 320 ps
+     - 10 pins at SS
+     - none
+     - none
+   * - static IR drop
+     - 0.97%
+     - 0.92%
+     -
+
+The hold buffers of the final netlist by chain (``make hold-buffers``):
+scan link 92 chains and 93 buffers, flip-flop to SI and logic 2 and 7,
+input port 797 and 1,097, logic to D 419 and 419, flip-flop to logic 324
+and 662, other 332 and 350 (192 of them logic to a macro). The scan links
+went from 8,954 hold buffers to 100, the input ports from 1,873 to 1,097.
+
+The macro clock pins arrive late: ``make clock-report`` on signoff's SS
+extraction puts the south row's macros from +12.6 to +62.3 ps of the
+registers' mean, the south band's from +20.9 to +40.2 ps and the north
+row's from -0.2 to +45.5 ps, while the registers lie within -19.9 to
++25.0 ps. The clock script aimed the macro pins at the median group
+before it aligned the leaves, and the pins hang on those leaves, so the
+delay buffers put before a leaf then moved its macro pins too; the
+top-up after the balancing only adds buffers. Setup and hold still meet
+at the macros, but the global skew target over registers and macro pins
+(about 40 ps) is missed. The clock script now tops the pins up once,
+after the balancing.
+
+What failed or went unchecked
+-----------------------------
+
+- The ECO's first extraction session stopped with ``[ERROR ORD-2018]
+  Pin is not ITerm or BTerm or modITerm`` while timing the SDC's
+  reference pins after ``extract_parasitics``, twice on 8 threads. The
+  same steps on 1 to 4 threads did not stop, and the database has no
+  hierarchical net at any leaf pin, so the cause was not found. The ECO
+  stage now extracts and times in separate sessions on 4 threads and
+  loads the placement SDC, which sets no port delay against a reference
+  pin.
+- Routing only the 1,303 nets that the ECO changed stopped at once with
+  ``[ERROR DRT-1231] Pin u_data_path/g_buffer[5].beat[235]$_DFF_P_/SE
+  does not have access point`` among the kept wires. The ECO routes every
+  net again, as before (47 min).
+- The 10 slew misses stay after both rounds. The rounds' repair now
+  splits such a net; on round 2's database its own view read 0 misses,
+  setup +61.0 ps and hold +5.0 ps after legalization, but it has not
+  been routed.
+- The ECO added 139 clock delay buffers (run 20: 78), because the routed
+  registers spread over 69.5 ps before it (run 20: 61.3 ps); the
+  clock-tree stage's group band of 10 ps and the leaf steps of about 17
+  ps leave more to trim. Clock delay buffers total 491 against the aim of
+  about 400.
+- The macro pins' lateness above was found on this run's final layout;
+  the corrected clock script was run through the clock-tree stage only
+  (see below) when this record was written.
+- Release 1.1 was not made: the run is not signed off.

@@ -38,6 +38,19 @@ ended in SIGNOFF PASS as well (30 groups, record 19 of 19). No release
 has been named from it, so release 1.0 stays the release; check out
 `3f7357a` to rebuild it.
 
+Run 21 takes out most of the delay cells at their cause: the scan chains
+are stitched again along the clock tree, the clock-tree stage aligns the
+top tree's leaves instead of delaying every gate, and the ECO repairs hold
+to 5 ps instead of 20 ps. Its final layout has 51,524 standard cells
+(run 20: 62,187), 2,628 hold buffers (11,768), 491 clock delay buffers
+(1,898) and 17.7 mW of standard-cell power on the workload (20.1 mW), with
+setup and hold met at every corner in both modes. **It is not signed
+off:** `make signoff` ended in SIGNOFF FAIL on 10 scan-enable pins at up
+to 328 ps of slew (limit 320 ps) and on the committed views, which are
+still run 20's; every own check passed. The repair rounds' slew repair and
+the macro clock pins' top-up have been changed since (see Open items and
+runs/21), and release 1.1 waits for a signed-off run.
+
 ## Targets and measured results
 
 The figures come from run 20: the RTL of commit `a4a4133` (bench of
@@ -62,7 +75,7 @@ on it is the flat timing.
 | hold at FF, 8 ps | no negative slack | +5.1 ps at FF, +11.7 ps at TT, +10.1 ps at SS, in func and in shift | run 20, signoff slack |
 | scan shift | 100 MHz | shift mode timed by signoff: setup and hold met; all 8 chains shift in simulation of the final netlist | run 20, signoff and scan shift |
 | clock-pin slew, port registers near the mean | 60 ps at TT; 5% or 30 ps | clock slew up to 46.1 ps at TT; core_clk port registers within 19.7 ps of the mean at SS, 15.6 ps at TT and 15.1 ps at FF (limit 55.5 ps); bus_clk within 11.1 ps | run 20, signoff clocks |
-| core_clk tree | a design target, not a sign-off limit: about 40 ps of global skew over registers and macro pins and about 350 ps of mean insertion, at SS | 36.4 ps at SS (30.4 at TT, 30.8 at FF); mean insertion 382.5 ps by `make clock-report`, 356.6 ps by signoff's mean arrival; bus_clk within 21.6 ps | run 20, `make clock-report` and signoff clocks |
+| core_clk tree | a design target, not a sign-off limit: about 40 ps of global skew over registers and macro pins and about 350 ps of mean insertion, at SS | 34.7 ps at SS (28.1 at TT, 28.6 at FF); mean insertion 356.6 ps by `make clock-report` and by signoff's mean arrival (the report counted late arrivals alone before commit `0b69e4b` and read 382.5 ps); bus_clk within 21.4 ps | run 20, `make clock-report` and signoff clocks |
 | data slew | Liberty and SDC | none over; worst 279.9 ps at SS (limit 320 ps) | run 20, signoff electrical |
 | placed cells | about 50,000 (limit 100,000) | 42,091 at synthesis; 62,187 standard cells without taps and fill in the final database, 11,768 of them hold buffers | run 20, signoff size, `check_floorplan` and the final netlist |
 | SLVT share | at most 32% of instances | 19.3% (12,025 of 62,187 standard cells) | run 20, `check_floorplan` |
@@ -72,6 +85,22 @@ on it is the flat timing.
 | signoff on the final layout | SIGNOFF PASS | SIGNOFF PASS, every group | run 20 |
 | static IR drop | 3% per rail | passes at 119.2 mW (0.89% on VDD, 0.92% on VSS); an estimate, since the macros' power is what Liberty and the configuration state | run 20, signoff ir and power |
 | no 256x256 macro | none in any netlist or DEF | none (`check_no_256x256`) | run 20 |
+
+### Delay cells and power
+
+| figure | release 1.0 (run 19) | run 20 | run 21 (not signed off) |
+|---|---|---|---|
+| standard cells in the final netlist | 65,470 | 62,187 | 51,524 |
+| hold buffers | 13,396 | 11,768 | 2,628 (scan links 100, input ports 1,097, logic to D 419, flip-flop to logic 662, other 350) |
+| clock delay buffers (clock-tree stage; ECO) | 883; 444 | 1,820; 78 | 352 (280 before gates, 72 before leaves); 139 |
+| cell area | 9,065.5 um2 | 8,795.7 um2 | 7,998.8 um2 |
+| standard-cell power, workload at TT (signoff's power less the macros') | 18.5 mW | 20.1 mW | 17.7 mW |
+| core_clk mean arrival at SS | 469.0 ps | 356.6 ps | 339.5 ps |
+| core_clk skew at SS, registers; with macro pins | 77.5 ps with macro pins | 34.7 ps; 36.4 ps | 44.9 ps; 82.2 ps |
+
+Run 21's figures come from `make signoff` on its layout (commit `3ebc52a`
+for the ECO on, `7834d9e` before it) and `make hold-buffers` and `make
+clock-report` on the same layout; the others from the runs named.
 
 ## Using the repository
 
@@ -93,7 +122,9 @@ be a link to a cache folder.
 | `make check-floorplan check-flow check-no-256x256 check-early` | the flow's own checks on the placed design (`FLOW_CHECK_ODB` names another database) |
 | `make check-cases`, `scan-shift-case`, `scan-enable-case`, `xcheck-case`, `views-case`, `views-order-case`, `def-split-case` | run each own check on its bad input in `tests/cases` and fail unless the check fails; `views-order-case` also requires two orders of one model's timing groups to come out equal |
 | `make flow-timing`, `make flow-image` | slow-corner timing report and the layout picture of the placed design |
-| `make clock-report` | clock arrivals, spread and slew by group (clock gate, band, macro row, port registers) at one corner, from placement estimates or, with `CLOCK_REPORT_SPEF`, an extraction (`CLOCK_REPORT_ODB` names the database) |
+| `make clock-report` | clock arrivals, spread and slew by group (clock gate, band, macro row, port registers) at one corner, from placement estimates or, with `CLOCK_REPORT_SPEF`, an extraction (`CLOCK_REPORT_ODB` names the database); each register counts midway between its early and late arrival, as signoff counts the mean |
+| `make hold-classes`, `make hold-buffers` | hold endpoints under a margin by path class and clock relation, with slack, binding corner, OCV on the unshared clock path and CRPR credit (`HOLD_ODB`, `HOLD_SPEF`; default the ECO's input); hold buffer chains and clock delay buffers of a final netlist by class (`HOLD_NETLIST`) |
+| `make correlate-parasitics` | the placement and global-route wire estimates against the extraction over the 50 worst setup paths and the longest nets (inputs by `CORR_*` in the environment) |
 
 The own checks stand in for what the `signoff` command does not measure:
 the scan shift through every chain (Verilator, gate level), the four-state
@@ -119,29 +150,36 @@ floorplan, scan, layer and SLVT targets.
 
 ## Open items
 
-- The `core_clk` tree of run 20 meets its skew target (36.4 ps at SS over
-  registers and macro pins), but its mean insertion reads 382.5 ps at SS
-  in `make clock-report` against about 350 ps (signoff's mean arrival:
-  356.6 ps; the two measures differ by about 26 ps, as they did on run
-  17's layout, and the cause was not looked for). The clock-tree stage
-  still balances with 2,057 BUFx2 delay buffers (1,820 left after the
-  ECO, which added 78 and took 27 off): the designed top tree reaches the
-  gates at 280 to 335 ps and the buffers close that spread.
+- Release 1.1 is not made. Run 21 misses two things that the flow has
+  been changed for since, untried on a whole run: 10 scan-enable pins of
+  the fill link's clock gates end a routed net of the ECO's own repair at
+  up to 328.2 ps of slew at SS (limit 320 ps), which the repair rounds
+  could not size away (they now split such a net: 0 misses in the
+  round's own view on run 21's database, not routed); and the macro
+  clock pins arrive up to 62.3 ps after the registers' mean at SS (global
+  skew 82.2 ps over registers and macro pins against about 40), because
+  the clock script aimed them before it aligned the top tree's leaves,
+  whose delay buffers then moved them (the script now tops them up once,
+  after the balancing).
+- Clock delay buffers total 491 in run 21 against the aim of about 400:
+  the ECO added 139, because the routed registers spread over 69.5 ps
+  before it.
+- The ECO routes every net again (47 min): routing only the 1,303 nets
+  that its edits changed stopped at once with DRT-1231 (a scan-enable pin
+  with no access point among the kept wires).
+- Two 8-thread extraction sessions stopped with ORD-2018 on a reference
+  pin while timing; the cause was not found. The ECO stage now extracts
+  and times in separate sessions on 4 threads and loads the placement
+  SDC first.
+- Hold slack at FF is +3.6 ps in run 21 (run 20: +5.1 ps), below the
+  repair rounds' 5 ps margin after the last route.
+- The placement signal RC of `flow/wire_rc.tcl`, which the ECO uses for
+  the nets it adds, reads 10% low in resistance against run 20's
+  extraction (`make correlate-parasitics`); the layer RC holds.
 - The clock-tree stage estimates every clock wire on M5, while the top
-  tree routes on M6 and M7; the routed branches then differ by about
-  8 ps, which the ECO trims.
-- The ECO routes every net again along the kept guides and adds about
-  9,800 hold buffers under its 20 ps margin (11,768 hold buffers in the
-  final netlist); the repair rounds after it route only what they change.
-  Its own view and the routed result differ by 11.0 ps of setup and 1.2 ps
-  of hold.
-- Global routing leaves 2 overflow edges (one on M5, one on M6); the
-  detailed router clears them.
-- Hold slack at FF is +5.1 ps, close to the repair rounds' 5 ps margin.
-- `scripts/correlate_parasitics.tcl` stops on run 20's routed database:
-  the 50 worst paths now include port paths, which it does not handle.
-- The detailed router takes about 31 to 35 GB on 8 threads even when it
-  routes 10 nets (run 20's repair round), so two routes, or a route and
-  `signoff run -j 12`, do not fit on this machine side by side.
+  tree routes on M6 and M7.
+- The detailed router takes 31 to 35 GB on 8 threads even when it routes
+  a few hundred nets, so two routes, or a route and `signoff run -j 12`,
+  do not fit on this machine side by side.
 - The flow reads the typical-only SRAM views, so every flow figure is an
   estimate.
