@@ -674,12 +674,12 @@ for ``bus_clk`` only:
   BUFx12f leaves). Its sinks are the gates' clock pins, the two registers
   without a gate, and the 25 macro clock pins.
 - Macro pins on the same tree. A BUFx4 beside each macro clock pin keeps
-  the pin's load off the leaf, and after the balancing more are added
-  beside the pin until it arrives within 15 ps of the registers' mean, so
-  the macros see the register tree's latency. The top-up waits for the
-  balancing because the leaf delay buffers move the macro pins on their
-  leaves too: in run 21, with the pins aimed before the leaves were
-  aligned, they arrived up to 62 ps after the registers' mean.
+  the pin's load off the leaf, and more are added beside the pin until it
+  arrives within 15 ps of the median gated group, and after the balancing
+  within 15 ps of the registers' mean, so the macros see the register
+  tree's latency. The leaf delay buffers (below) delay the macro pins on
+  their leaves as well, and in run 21 the pins arrived up to 62 ps after
+  the registers' mean.
 - Balancing. The top tree reaches its 904 gate copies over about 44 ps
   at SS, because its nets differ in length (the root's net runs 45 um to
   one first-level buffer and up to 141 um to the others), and a copy adds

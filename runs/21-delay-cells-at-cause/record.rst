@@ -326,13 +326,16 @@ The macro clock pins arrive late: ``make clock-report`` on signoff's SS
 extraction puts the south row's macros from +12.6 to +62.3 ps of the
 registers' mean, the south band's from +20.9 to +40.2 ps and the north
 row's from -0.2 to +45.5 ps, while the registers lie within -19.9 to
-+25.0 ps. The clock script aimed the macro pins at the median group
-before it aligned the leaves, and the pins hang on those leaves, so the
-delay buffers put before a leaf then moved its macro pins too; the
-top-up after the balancing only adds buffers. Setup and hold still meet
-at the macros, but the global skew target over registers and macro pins
-(about 40 ps) is missed. The clock script now tops the pins up once,
-after the balancing.
++25.0 ps. They were already late at the clock-tree stage: through the
+single BUFx4 beside each pin they arrived at 393.2 to 437.5 ps against a
+register mean of 379.0 ps (late arrivals), because the pins hang on the
+top tree's leaves and the delay buffers put before a leaf delay its
+macro pins as well, while the top-up can only add buffers. A scratch
+clock-tree stage with the top-up moved after the balancing gave the same
+arrivals, so that change was not kept; the pins need a feed from above
+the leaf delay buffers. Setup and hold still meet at the macros, but the
+global skew target over registers and macro pins (about 40 ps) is
+missed.
 
 What failed or went unchecked
 -----------------------------
@@ -358,7 +361,5 @@ What failed or went unchecked
   clock-tree stage's group band of 10 ps and the leaf steps of about 17
   ps leave more to trim. Clock delay buffers total 491 against the aim of
   about 400.
-- The macro pins' lateness above was found on this run's final layout;
-  the corrected clock script was run through the clock-tree stage only
-  (see below) when this record was written.
+- The macro pins' lateness above is not fixed.
 - Release 1.1 was not made: the run is not signed off.
