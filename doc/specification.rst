@@ -674,12 +674,12 @@ for ``bus_clk`` only:
   BUFx12f leaves). Its sinks are the gates' clock pins, the two registers
   without a gate, and the 25 macro clock pins.
 - Macro pins on the same tree. A BUFx4 beside each macro clock pin keeps
-  the pin's load off the leaf, and more are added beside the pin until it
-  arrives within 15 ps of the median gated group, and after the balancing
+  the pin's load off the leaf. After the balancing, the BUFx4 is fed from
+  above the leaf's delay buffers (below), which would otherwise delay the
+  pin as well, and more BUFx4 are added beside the pin until it arrives
   within 15 ps of the registers' mean, so the macros see the register
-  tree's latency. The leaf delay buffers (below) delay the macro pins on
-  their leaves as well, and in run 21 the pins arrived up to 62 ps after
-  the registers' mean.
+  tree's latency. In run 21, fed below the leaf delay buffers, the pins
+  arrived up to 62 ps after the registers' mean.
 - Balancing. The top tree reaches its 904 gate copies over about 44 ps
   at SS, because its nets differ in length (the root's net runs 45 um to
   one first-level buffer and up to 141 um to the others), and a copy adds

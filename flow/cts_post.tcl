@@ -216,14 +216,6 @@ foreach iterm $macro_pins {
 }
 puts "cts: [llength $macro_pins] macro clock pins buffered on the top tree's leaves"
 
-# Aim the macro pins at the median gated group
-# The pins are topped up to the registers' mean after the balancing.
-detailed_placement
-estimate_parasitics -placement
-set group_means [lsort -real [lmap entry [dict get $gates core_clk] {mean_arrival [lindex $entry 1]}]]
-set macro_target [lindex $group_means [expr {[llength $group_means] / 2}]]
-puts [format "cts: macro clock pins aimed at %.1f ps, the median core_clk group" $macro_target]
-
 # Add buffers beside each pin until it arrives within 15 ps of a target
 # Returns the entries with their stage counts.
 proc macro_top_up {entries target} {
@@ -249,7 +241,6 @@ proc macro_top_up {entries target} {
   }
   return $done
 }
-set macro_entries [macro_top_up $pending $macro_target]
 
 # Take out the delay buffer next to a gate or register, if there is one
 set ::gate_delays_removed 0
@@ -329,6 +320,27 @@ for {set pass 0} {$pass < 3} {incr pass} {
     [tcl::mathfunc::min {*}$leaf_centres] [tcl::mathfunc::max {*}$leaf_centres]]
 }
 puts "cts: [tcl::mathop::+ {*}$leaf_buffers] delay buffers put before top-tree leaves"
+
+# Feed each macro pin's buffer from above its leaf's delay buffers
+# The leaf delay buffers would delay the macro pins on the leaf as well.
+# Fed from above them, the pins start early and are topped up below.
+set refed 0
+foreach entry $pending {
+  set buffer_input [[[[[dict get $entry iterm] getNet] getFirstOutput] getInst] findITerm A]
+  set leaf [[[$buffer_input getNet] getFirstOutput] getInst]
+  set feed [[$leaf findITerm A] getNet]
+  set driver [$feed getFirstOutput]
+  if {$driver eq "NULL" || ![string match leaf_delay_* [[$driver getInst] getName]]} continue
+  while {$driver ne "NULL" && [string match leaf_delay_* [[$driver getInst] getName]]} {
+    set feed [[[$driver getInst] findITerm A] getNet]
+    set driver [$feed getFirstOutput]
+  }
+  $buffer_input disconnect
+  $buffer_input connect $feed
+  incr refed
+}
+puts "cts: $refed macro clock pins fed from above their leaf's delay buffers"
+set macro_entries $pending
 
 # Set the group band of each clock
 # core_clk groups within 10 ps of the registers' mean keep their place, and

@@ -332,8 +332,14 @@ register mean of 379.0 ps (late arrivals), because the pins hang on the
 top tree's leaves and the delay buffers put before a leaf delay its
 macro pins as well, while the top-up can only add buffers. A scratch
 clock-tree stage with the top-up moved after the balancing gave the same
-arrivals, so that change was not kept; the pins need a feed from above
-the leaf delay buffers. Setup and hold still meet at the macros, but the
+arrivals. The clock script now feeds each macro pin's buffer from above
+its leaf's delay buffers (21 of the 25 pins) and tops the pins up once,
+after the balancing: a scratch clock-tree stage on this run's placement
+put them at 364.7 to 409.0 ps against a register mean of 379.6 ps, and
+the registers and macro pins within 52.6 ps (81.1 ps before). The four
+latest pins hang on leaves without delay buffers, through one BUFx4 and
+up to 47 um of wire. This was not taken further than the clock-tree
+stage. Setup and hold still meet at the macros, but the
 global skew target over registers and macro pins (about 40 ps) is
 missed.
 
@@ -361,5 +367,5 @@ What failed or went unchecked
   clock-tree stage's group band of 10 ps and the leaf steps of about 17
   ps leave more to trim. Clock delay buffers total 491 against the aim of
   about 400.
-- The macro pins' lateness above is not fixed.
+- The macro pins' fix above was run through the clock-tree stage only.
 - Release 1.1 was not made: the run is not signed off.

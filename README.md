@@ -47,9 +47,10 @@ to 5 ps instead of 20 ps. Its final layout has 51,524 standard cells
 setup and hold met at every corner in both modes. **It is not signed
 off:** `make signoff` ended in SIGNOFF FAIL on 10 scan-enable pins at up
 to 328 ps of slew (limit 320 ps) and on the committed views, which are
-still run 20's; every own check passed. The repair rounds' slew repair has been
-changed since, and the macro clock pins still arrive late (see Open items
-and runs/21); release 1.1 waits for a signed-off run.
+still run 20's; every own check passed. The repair rounds' slew repair and the
+macro clock pins' feed have been changed since, each tried on run 21's
+databases only (see Open items and runs/21); release 1.1 waits for a
+signed-off run.
 
 ## Targets and measured results
 
@@ -159,8 +160,10 @@ floorplan, scan, layer and SLVT targets.
   clock pins arrive up to 62.3 ps after the registers' mean at SS (global
   skew 82.2 ps over registers and macro pins against about 40), because
   the pins hang on the top tree's leaves and the delay buffers put before
-  a leaf delay them too; they need a feed from above those buffers (not
-  yet changed).
+  a leaf delay them too. The clock script now feeds them from above those
+  buffers; at the clock-tree stage on run 21's placement that put them
+  between -14.9 and +29.4 ps of the registers' mean (was +14.2 to +58.5),
+  not yet through a whole run.
 - Clock delay buffers total 491 in run 21 against the aim of about 400:
   the ECO added 139, because the routed registers spread over 69.5 ps
   before it.
