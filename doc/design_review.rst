@@ -122,7 +122,7 @@ text alone, the specification text.
        entries, the largest depth allowed, and 42,900 at 16. No depth
        reaches the planned 50,000 cells.
      - medium
-     - No logic is added to reach a size. The depth stays at 32, and the
+     - No logic is added to reach a size. The depth stays at 16, and the
        planned size is corrected to the cell count of the first synthesis.
      - Run record of the first synthesis in ``runs/``, with its cell count
    * - SR-1

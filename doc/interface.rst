@@ -400,8 +400,8 @@ and the misses therefore drain under continuous traffic. When it commits,
 the locked bits of all overflow entries are cleared, and a sweep clears the
 lock bits and lock counts of all 128 sets. Dirty bits, pending bits,
 replacement state and the lines of the overflow entries are kept.
-``req_ready`` is low from the edge at which the unlock-all commits until the
-sweep has finished. Requests accepted after the unlock-all take effect after
+``req_ready`` is low at the edge at which the unlock-all commits and at the
+65 edges after it. Requests accepted after the unlock-all take effect after
 the sweep, and a LOCK that follows it stays locked.
 
 Locks
@@ -522,7 +522,8 @@ into the array, and the line hits from then on.
 * A READ that misses is answered when the fill writes its beat.
 * A READ or WRITE to a pending line joins the MSHR when no other request
   waits on the same beat and neither beat of the fill has been written into
-  the array yet. The request that took the MSHR holds the slot of its beat.
+  the array yet. A READ or WRITE that took the MSHR holds the slot of its
+  beat. A LOCK holds none.
   A joining WRITE stores its beat and is answered DONE at commit. A joining
   READ is answered when the fill writes its beat, with the merged data.
 * Any other request to a pending line (a second request to a beat, a READ
@@ -544,7 +545,7 @@ below.
 
    * - Reason
      - The request waits until
-   * - A miss finds no free MSHR.
+   * - A miss or a move finds no free MSHR.
      - An MSHR is free.
    * - A miss finds no way in its set that is neither locked nor pending.
      - A way of the set is neither locked nor pending.
@@ -552,10 +553,12 @@ below.
        neither locked nor pending, one of those ways is dirty, and both
        write-back slots of the evict buffer are taken. This holds even when
        the victim is clean.
-     - A write-back has left on the evict link.
+     - The second beat of a write-back has been sampled on the evict link.
+       A commit at a later edge finds its slot free.
    * - A LOCK reuses a dirty overflow entry and both write-back slots are
        taken.
-     - A write-back has left on the evict link.
+     - The second beat of a write-back has been sampled on the evict link.
+       A commit at a later edge finds its slot free.
    * - The line is pending and the request can't join the MSHR.
      - The fill or move completes.
    * - An older request to the same line is waiting.
@@ -575,8 +578,9 @@ Requests to one line take effect in the order in which they were accepted.
 Requests to different lines take effect in the order in which they commit,
 which is the acceptance order unless the older request is replayed, so the
 order between them is free in that case. A CONFIG is ordered against all
-requests, as described under Configuration. A reserved opcode has no effect,
-and its response can come in any order with other responses.
+requests, as described under Configuration. A reserved opcode has no effect.
+It is ordered against a CONFIG like any request, and otherwise its response
+can come in any order.
 
 Responses to different lines can return in any order, because a miss is
 answered when its fill arrives. Responses to one line come back in
@@ -598,9 +602,9 @@ request that hits in the overflow buffer is served normally. CONFIG and
 reserved opcodes are not answered with TAG_ERROR. The scrub follows soon,
 but the number of TAG_ERROR responses before it is free.
 
-The scrub invalidates both ways of the row when its read of the row is
-uncorrectable. It clears their lock and dirty bits and lowers the lock count
-by the number of locked ways lost. A dirty line lost this way is reported
+The scrub invalidates both ways of the row, except a way that is being
+filled, when its read of the row is uncorrectable. It clears their lock and
+dirty bits and lowers the lock count by the number of locked ways lost. A dirty line lost this way is reported
 only by the TAG_ERROR status. After the scrub, requests to these lines miss.
 
 A fill into a way writes the tag with its first beat, and the end of a move

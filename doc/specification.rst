@@ -466,8 +466,8 @@ allocates the MSHR and the victim way, which is marked pending, or an
 overflow entry for a lock above the limit, which is reserved as pending. The
 MSHR (``l2_mshr``) holds the line, its kind (way fill, overflow fill or
 move), the way or entry, the write-back slot, a dirty flag and one waiter
-slot for each beat. The request that allocates the MSHR takes the waiter
-slot of its beat.
+slot for each beat. A read or write that allocates the MSHR takes the
+waiter slot of its beat. A lock takes none.
 
 When the set has no invalid way that is neither locked nor pending, and one
 of those ways is dirty, a miss also needs a free write-back slot, even when
@@ -486,15 +486,16 @@ overwritten.
 Each MSHR owns a two-beat line buffer in the north band that takes the
 fill. A write miss stores its beat there, marked kept, and the fill does
 not overwrite a kept beat. A fill operation is issued for each beat once
-that beat is in the line buffer, in the order in which the beats arrive,
-without waiting for the other beat. Its fill credit then returns even
-while the controller holds back the other beat. The first fill operation
-of a way fill writes the tag. The last one clears the pending bit, sets the
-dirty bit if a write stored a beat, frees the MSHR and wakes the waiting
-requests. The line hits only
-from then on. For an overflow fill, the last fill operation makes the
-entry valid and locked. Each fill operation answers the read that waits on
-its beat, through the fill bypass.
+that beat is in the line buffer, without waiting for the other beat, so the
+fill credit of a beat returns even while the controller holds back the
+other beat. Of the MSHRs with a beat in, the lowest-numbered goes first,
+beat 0 before beat 1, and each MSHR has one operation in the pipeline at a
+time. The first fill operation of a way fill writes the tag. The last one
+clears the pending bit, sets the dirty bit if a write stored a beat, frees
+the MSHR and wakes the waiting requests. The line hits only from then on.
+For an overflow fill, the last fill operation makes the entry valid and
+locked. Each fill operation answers the read that waits on its beat,
+through the fill bypass.
 
 A fill beat is registered at the north edge before it is decoded, so it
 reaches its line buffer one cycle after it was on the link. The link's
@@ -579,8 +580,10 @@ Clocks and resets
 -----------------
 
 ``core_clk`` runs the cache and both links, and ``bus_clk`` runs only the
-pass-through. No signal crosses between them, so no path and no timing
-exception joins the two clocks.
+pass-through. No signal crosses between them. ``scan_en`` alone reaches
+both domains, so the functional-mode constraints declare the clocks
+asynchronous with their paths allowed, drop hold between them, and bound
+the ``scan_en`` paths between them with ``set_max_delay``.
 
 Each reset is synchronized on both edges in its domain by a two-flop
 synchronizer wrapper (``l2_reset_sync``). Every other flip-flop uses the
@@ -1165,7 +1168,8 @@ rules are checked by the testbench alone.
        and pending.
    * - Order of the two fill operations
      - Beat 0, then beat 1, in the pipeline model.
-     - The order in which the beats arrive. The first writes the tag.
+     - Beat 0 first when both beats are in, otherwise the beat that is in.
+       The first writes the tag.
    * - Tag row copies behind a tag write
      - The pipeline model corrects them and does not issue tag writers
        back to back.
