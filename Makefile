@@ -20,6 +20,7 @@ include mk/ci.mk
 help:
 	@echo "make ci        the checks that run on every landing"
 	@echo "make bench     all bench runs in Verilator, outside signoff"
+	@echo "make replacement   the victim choice and pseudo-LRU tree at the ports, three seeds"
 	@echo "make model     the protocol models (rumur)"
 	@echo "make synth | floorplan | place | cts | grt | route | eco | rounds | finish | gds   the flow, stage by stage"
 	@echo "make signoff   the flow to GDS, the signoff command and the own checks"

@@ -1300,3 +1300,44 @@ Run 12's control draw left a third survivor, a fill-bypass select stuck on
 while no operation is in D, which loads the bypass register, whose data no
 output takes without its own response, evict or move flag; the control
 draw of the RTL at ``a4a4133`` (run 15 on) has no survivor.
+
+Replacement bench
+~~~~~~~~~~~~~~~~~
+
+The reference model of the testbench holds no pseudo-LRU tree, so the runs
+above do not judge which way a miss evicts. A fault that makes the tree
+update of a way in ways 4-7 write the bits of the subtree of ways 0-3, and
+the other way round, passes all of them. The replacement bench in
+``tb/replacement`` checks the victim choice and the tree of the Slice
+interface (section Replacement) at the ports of the slice. It keeps the
+testbench's driver, response monitor, memory controller and reference
+model, which check the answers, the data and the links, and adds a model
+of the tree of each set that it uses.
+
+The bench sends one request at a time and starts the next only when the
+fill of the one before has been written, so no way is pending and each
+tree follows from the requests alone. Every line enters the slice through
+a WRITE miss and is dirty, so a victim that holds a line leaves on the
+evict link as a write-back, and its line names the way. The bench first
+fills the 8 ways of 6 sets, then runs random steps: READ and WRITE hits,
+WRITE misses to tags that the set does not hold, LOCKs of up to 3 ways of
+a set (below the limit of 6 after reset) and UNLOCKs. After each step the
+evict link must have carried exactly the transfers that the model
+predicts: none for a hit, LOCK or UNLOCK, and for a miss the write-back of
+the victim's line, when the victim holds one, then the fill request. A run
+fails unless at least a fifth of its steps are misses decided by the walk,
+some walks turn away from a half with only locked ways, and some LOCKs
+move the tree.
+
+``make replacement`` runs seeds 1, 2 and 3 with 600 random steps each, and
+``make replacement-case`` builds the bench on a copy of ``l2_plru`` in which
+the tree update takes the subtree of the other half, and requires it to
+fail on a step whose evict transfers differ from the predicted ones. Both
+run in CI.
+
+Because the requests go one at a time, the bench never chooses a victim
+while a way of the set is pending, and it does not judge the choice among
+invalid ways when one of them is pending. A probe that takes every invalid
+way of the set in place of the invalid candidates in the victim select of
+``l2_plru`` passed the bench. LOCK misses, moves to the overflow buffer,
+tag-error repairs and resets are left out of it.

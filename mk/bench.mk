@@ -47,3 +47,49 @@ bench: $(BENCH_OUT)/obj/bench
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; \
 	exit $$failed
+
+# Replacement order: the victim of every miss and the pseudo-LRU tree, seen
+# at the ports of l2_slice (tb/replacement), with the bench's driver, monitor,
+# memory controller and reference model
+REPL_OUT := build/bench/replacement
+REPL_STEPS ?= 600
+REPL_SEEDS ?= 1 2 3
+REPL_FILES := tb/l2_ref_model.sv tb/l2_tb_pkg.sv tb/l2_fabric_driver.sv tb/l2_response_monitor.sv \
+  tb/l2_memory_controller.sv tb/replacement/l2_replacement_tb.sv
+REPL_VERILATOR := verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module l2_replacement_tb
+
+.PHONY: replacement replacement-case
+
+$(REPL_OUT)/rtl/obj/bench: $(BENCH_OUT)/clock_gate.sv $(BENCH_MODELS) $(BENCH_RTL) $(REPL_FILES)
+	mkdir -p $(REPL_OUT)/rtl
+	$(REPL_VERILATOR) -Mdir $(REPL_OUT)/rtl/obj -o bench $^ > $(REPL_OUT)/rtl/build.log 2>&1 \
+	  || (tail -30 $(REPL_OUT)/rtl/build.log; exit 1)
+
+replacement: $(REPL_OUT)/rtl/obj/bench
+	@failed=0; \
+	for seed in $(REPL_SEEDS); do \
+	  $(REPL_OUT)/rtl/obj/bench +seed=$$seed +steps=$(REPL_STEPS) > $(REPL_OUT)/rtl/seed$$seed.log 2>&1; \
+	  grep -m5 "^ERROR\|^  due\|^  seen" $(REPL_OUT)/rtl/seed$$seed.log; \
+	  grep "^replacement: " $(REPL_OUT)/rtl/seed$$seed.log | tail -3; \
+	  grep -q "^replacement: PASS" $(REPL_OUT)/rtl/seed$$seed.log || failed=1; \
+	done; \
+	exit $$failed
+
+# The same bench on l2_plru with the subtree choice of the tree update
+# inverted; it must fail on a write-back of another way than the walk's
+$(REPL_OUT)/case/l2_plru.sv: rtl/l2_plru.sv mk/bench.mk
+	mkdir -p $(@D)
+	sed 's/^    if (touch_way\[2\]) begin$$/    if (!(touch_way[2])) begin/' $< > $@
+	[ "$$(diff $< $@ | grep -c '^>')" = 1 ] || { echo "replacement-case: no one line changed in $<"; rm -f $@; exit 1; }
+
+$(REPL_OUT)/case/obj/bench: $(BENCH_OUT)/clock_gate.sv $(BENCH_MODELS) $(filter-out rtl/l2_plru.sv,$(BENCH_RTL)) \
+  $(REPL_OUT)/case/l2_plru.sv $(REPL_FILES)
+	$(REPL_VERILATOR) -Mdir $(REPL_OUT)/case/obj -o bench $^ > $(REPL_OUT)/case/build.log 2>&1 \
+	  || (tail -30 $(REPL_OUT)/case/build.log; exit 1)
+
+replacement-case: $(REPL_OUT)/case/obj/bench
+	$(REPL_OUT)/case/obj/bench +seed=1 +steps=$(REPL_STEPS) > $(REPL_OUT)/case/run.log 2>&1 || true
+	grep "^replacement: " $(REPL_OUT)/case/run.log | tail -3
+	grep -q "the evict link did not carry the transfers due" $(REPL_OUT)/case/run.log
+	grep -q "^replacement: FAIL" $(REPL_OUT)/case/run.log
+	@echo "replacement-case: the inverted tree update fails as it must"

@@ -28,6 +28,8 @@ step function make ci-function
 step flow make ci-flow
 step xcheck make xcheck
 step def-split make def-split-case
+step replacement make replacement
+step replacement-case make replacement-case
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

@@ -53,6 +53,7 @@ step views make views
 step signoff signoff run signoff/l2_slice.toml --out build/signoff/l2_slice ${SIGNOFF_ARGS:-}
 step scan_shift make scan-shift NETLIST="$final/6_final.v"
 step xcheck make xcheck
+step replacement make replacement
 step no_256x256 make check-no-256x256
 step layout make check-floorplan FLOW_CHECK_ODB="$final/6_final.odb"
 

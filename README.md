@@ -113,11 +113,12 @@ be a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, then the flow to placement with its checks, `signoff run --early`, the four-state reset check and the DEF split case (about 25 minutes) |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, then the flow to placement with its checks, `signoff run --early`, the four-state reset check, the DEF split case, and the replacement bench with its failing case (about 25 minutes) |
 | `make bench` | the twelve bench runs in Verilator, outside signoff |
+| `make replacement`, `make replacement-case` | the replacement bench on the RTL (seeds 1 to 3, 600 steps each), and on `l2_plru` with the subtree choice of the tree update inverted, which must fail; see the specification, section Verification |
 | `make model` | the two Murphi protocol models, outside CI (about 3 minutes) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `rounds`, `finish`, `gds` | the flow stage by stage on 8 threads; a stage is redone only when the content of its inputs changed |
-| `make signoff` | the flow to GDS, then `signoff run` and the own checks (hand-off views, scan shift, four-state reset, 256x256, floorplan and SLVT share on the final database); `SIGNOFF_ARGS="-j 12 --record"` passes flags to the command, and `--record` rewrites `runs/signoff.csv`, a generated file |
+| `make signoff` | the flow to GDS, then `signoff run` and the own checks (hand-off views, scan shift, four-state reset, replacement order, 256x256, floorplan and SLVT share on the final database); `SIGNOFF_ARGS="-j 12 --record"` passes flags to the command, and `--record` rewrites `runs/signoff.csv`, a generated file |
 | `make views` | the hand-off views from the final database into `build/views`, checked against the final layout; see the Hand-off views document |
 | `make views-commit VIEWS_RUN=RUN` | after `make views` on the layout of the run recorded last: copies the abstract and the three timing models into `views/` and writes the generated tables of the Hand-off views document |
 | `make check-floorplan check-flow check-no-256x256 check-early` | the flow's own checks on the placed design (`FLOW_CHECK_ODB` names another database) |
@@ -130,8 +131,10 @@ be a link to a cache folder.
 The own checks stand in for what the `signoff` command does not measure:
 the scan shift through every chain (Verilator, gate level), the four-state
 reset check (Icarus, synthesized netlist, because Icarus cannot elaborate
-one line of the RTL), the absence of the withdrawn 256x256 macro, and the
-floorplan, scan, layer and SLVT targets.
+one line of the RTL), the victim of each miss and the pseudo-LRU tree at
+the ports of the slice (the replacement bench, Verilator, RTL), which the
+testbench's reference model does not predict, the absence of the withdrawn
+256x256 macro, and the floorplan, scan, layer and SLVT targets.
 
 ## Layout of the repository
 
@@ -139,7 +142,7 @@ floorplan, scan, layer and SLVT targets.
 |---|---|
 | `rtl/` | the slice RTL, one module per file, with wrappers for the SRAMs, clock gates and reset synchronizers |
 | `models/` | behavioural models of the four SRAM kinds and the tag fault-injection package |
-| `tb/` | the reference model and the self-checking testbench |
+| `tb/` | the reference model and the self-checking testbench; `tb/replacement/` the replacement bench, which reuses them |
 | `model/` | the two Murphi protocol models |
 | `flow/` | flow settings, hooks (floorplan, grid, scan) and the constraints by mode |
 | `scripts/` | the flow's own checks and reports, and the DEF clean-up before streaming |
@@ -164,6 +167,11 @@ floorplan, scan, layer and SLVT targets.
   buffers; at the clock-tree stage on run 21's placement that put them
   between -14.9 and +29.4 ps of the registers' mean (was +14.2 to +58.5),
   not yet through a whole run.
+- The replacement bench sends one request at a time and waits for each
+  fill, so it never chooses a victim while a way of the set is pending:
+  the choice among invalid ways when an invalid way is pending is not
+  judged there. A probe that takes the invalid ways of the set in place
+  of the invalid candidates in `l2_plru`'s victim select passed it.
 - Clock delay buffers total 491 in run 21 against the aim of about 400:
   the ECO added 139, because the routed registers spread over 69.5 ps
   before it.
